@@ -33,10 +33,11 @@ final: $(B)/final.gds
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs and settings changes, not when a date does:
-# the stamp is rewritten only if its text differs.
+# the stamp is rewritten only if its text differs. Paths inside the build folder are written
+# relative to it, so that a copied folder keeps its stamps.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); $(foreach v,$(2),echo '$(v)=$($(v))';) } > $@.new
+	@{ sha256sum $(1) | sed 's|  $(B)/|  |'; $(foreach v,$(2),echo '$(v)=$($(v))';) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 

@@ -1,29 +1,33 @@
 # The floorplan's regions, found from the placed survivor SRAMs: the west column, each
-# unit's band up to its inner SRAM row, and the middle band around the keep-out.
+# unit's band with its part east of the keep-out down to the middle SRAMs, and the middle
+# band around the keep-out. Each region is a list of rectangles.
 proc floorplan_bands {block} {
-  set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set west [$core xMax]
   foreach inst [$block getInsts] {
-    if {![regexp {^(?:unit1\.)?u_lvu([01])\.u_survivor\.u_bank([23])\.u_macro$} [$inst getName] -> unit bank]} {
+    if {![regexp {^(?:unit1\.)?u_lvu([01])\.u_survivor\.u_bank([0-3])\.u_macro$} [$inst getName] -> unit bank]} {
       continue
     }
     set box [$inst getBBox]
     set west [expr {min($west, [$box xMin])}]
-    if {$unit == 0} {
-      set lower [$box yMax]
-    } else {
-      set upper [$box yMin]
+    if {$bank == 2} {
+      set inner($unit) $box
+    } elseif {$bank == 3} {
+      set middle($unit) $box
     }
   }
-  if {![info exists lower] || ![info exists upper]} {
-    error "bands: the inner survivor SRAM rows are missing"
+  if {[array size inner] != 2 || [array size middle] != 2} {
+    error "bands: the inner and middle survivor SRAMs are missing"
   }
+  set lower [$inner(0) yMax]
+  set upper [$inner(1) yMin]
+  set east [expr {min([$middle(0) xMin], [$middle(1) xMin])}]
+  set split [expr {([$middle(0) yMax] + [$middle(1) yMin]) / 2}]
   return [dict create \
-    west_column [list [$core xMin] [$core yMin] $west [$core yMax]] \
-    unit0_band [list $west [$core yMin] [$core xMax] $lower] \
-    middle_band [list $west $lower [$core xMax] $upper] \
-    unit1_band [list $west $upper [$core xMax] [$core yMax]]]
+    west_column [list [list [$core xMin] [$core yMin] $west [$core yMax]]] \
+    unit0_band [list [list $west [$core yMin] [$core xMax] $lower] [list $east $lower [$core xMax] $split]] \
+    middle_band [list [list $west $lower $east $upper]] \
+    unit1_band [list [list $west $upper [$core xMax] [$core yMax]] [list $east $split [$core xMax] $upper]]]
 }
 
 # Cell area over row area in each region and in square bins, cells counted where their
@@ -44,9 +48,11 @@ proc band_densities {block {bin_um 50}} {
     set area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
     set keys [list [expr {$x / $bin}],[expr {$y / $bin}]]
     dict for {name region} $bands {
-      lassign $region x0 y0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        lappend keys $name
+      foreach rectangle $region {
+        lassign $rectangle x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+          lappend keys $name
+        }
       }
     }
     foreach key $keys {
@@ -56,11 +62,13 @@ proc band_densities {block {bin_um 50}} {
   foreach row [$block getRows] {
     set box [$row getBBox]
     dict for {name region} $bands {
-      lassign $region x0 y0 x1 y1
-      set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
-      set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
-      if {$dx > 0 && $dy > 0} {
-        set rows($name) [expr {([info exists rows($name)] ? $rows($name) : 0.0) + double($dx) * $dy}]
+      foreach rectangle $region {
+        lassign $rectangle x0 y0 x1 y1
+        set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+        set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+        if {$dx > 0 && $dy > 0} {
+          set rows($name) [expr {([info exists rows($name)] ? $rows($name) : 0.0) + double($dx) * $dy}]
+        }
       }
     }
     for {set column [expr {[$box xMin] / $bin}]} {$column * $bin < [$box xMax]} {incr column} {

@@ -35,14 +35,39 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK ARRIVALS
+# With both corners loaded, a pin's late arrival is the slow corner's and its early
+# arrival the fast corner's, in ns.
+proc clock_arrival {pin corner} {
+  return [get_property $pin [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]]
+}
+
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc mean_clock_arrival {clock corner} {
+  set total 0.0
+  set pins [register_clock_pins $clock]
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin $corner]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
 # SRAM TAPS
 # Each SRAM gets its own buffer, fed from the tree net near it whose latency lies closest
 # to the mean register latency less SRAM_CLOCK_ADVANCE. Only nets with a spare fanout slot
 # serve as taps.
 set tap_master [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
-set advance [expr {$::env(SRAM_CLOCK_ADVANCE) * 1e-9}]
 set register_latency [mean_clock_arrival clk slow]
-set target [expr {$register_latency * 1e-9 - $advance}]
+set target [expr {$register_latency - $::env(SRAM_CLOCK_ADVANCE)}]
 
 # Taps come from the ungated part of the tree only, found from the clk port down through
 # the tree's buffers.
@@ -63,11 +88,8 @@ while {[llength $nets]} {
     if {[llength [$output getITerms]] - 1 >= 8} {
       continue
     }
-    set found [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/X] vertices] 0] rise]
-    if {[dict exists $found clk slow]} {
-      lassign [$inst getLocation] x y
-      lappend candidates [list $output [dict get $found clk slow] $x $y]
-    }
+    lassign [$inst getLocation] x y
+    lappend candidates [list $output [clock_arrival [get_pins [$inst getName]/X] slow] $x $y]
   }
 }
 if {![llength $candidates]} {
@@ -87,7 +109,7 @@ dict for {inst pins} $sram_clocks {
     }
     # Each 100 um of wire to the tap counts as about 40 ps of extra latency.
     set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
-    set cost [expr {abs($arrival + $distance * 0.4e-12 - $target) + $distance * 0.2e-12}]
+    set cost [expr {abs($arrival + $distance * 0.0004 - $target) + $distance * 0.0002}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $candidate
@@ -104,7 +126,119 @@ dict for {inst pins} $sram_clocks {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  lappend taps [format "%-36s tap %-28s at %.3f ns" [$inst getName] [$net getName] [expr {$arrival * 1e9}]]
+  lappend taps [format "%-36s tap %-28s at %.3f ns" [$inst getName] [$net getName] $arrival]
+}
+connect_supplies
+detailed_placement
+
+# SURVIVOR WORD CLOCK
+# The SRAM data inputs hold about 1.0 ns past the clock at the slow corner, longer than a
+# register's clock to output, and the survivor word registers drive about 500 of them.
+# Those registers take their clock through delay cells on leaves of their own, so the SRAM
+# clock stays at the register latency and the pin channels need no hold buffers. The
+# compare paths into the word registers gain the same time, and what the registers drive
+# (the SRAMs and the traceback's first nibbles) has slack to give.
+set delay_master [$db findMaster $::env(WORD_CLOCK_DELAY)]
+set word_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp $::env(WORD_REGISTERS) [$inst getName]]} {
+    set pin [$inst findITerm CLK]
+    dict lappend word_leaves [[$pin getNet] getName] $pin
+  }
+}
+if {![dict size $word_leaves]} {
+  error "clock_tree: no register matches WORD_REGISTERS"
+}
+
+# Each group is judged by the hold slack at the SRAM data inputs that its registers drive,
+# found back through any buffers on the way.
+proc driving_register {pin} {
+  set net [$pin getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[regexp $::env(WORD_REGISTERS) [$driver getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set sram_inputs [dict create]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*"] -filter "direction == input"] {
+  set register [driving_register [sta::sta_to_db_pin $pin]]
+  if {$register ne ""} {
+    dict lappend sram_inputs $register $pin
+  }
+}
+puts "clock_tree: [dict size $sram_inputs] word registers drive SRAM inputs"
+
+# Each round adds one delay cell at the head of every group whose SRAM inputs still miss
+# hold by more than a tenth of a cell's delay; smaller misses are left to hold repair.
+set delay_cells {}
+set groups {}
+dict for {leaf pins} $word_leaves {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  lappend groups [list [$block findNet $leaf] $pins [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}] 0]
+}
+for {set round 0} {$round < $::env(WORD_CLOCK_STAGES)} {incr round} {
+  estimate_parasitics -placement
+  set next {}
+  set added 0
+  foreach group $groups {
+    lassign $group leaf pins x y stages
+    set worst 1e9
+    foreach pin $pins {
+      set name [[$pin getInst] getName]
+      if {[dict exists $sram_inputs $name]} {
+        foreach input [dict get $sram_inputs $name] {
+          set worst [expr {min($worst, [get_property $input slack_min])}]
+        }
+      }
+    }
+    if {$worst < -0.1 * $::env(WORD_CLOCK_STEP)} {
+      set cell [odb::dbInst_create $block $delay_master word_clock_delay_[llength $delay_cells]]
+      set net [odb::dbNet_create $block word_clock_[llength $delay_cells]]
+      $net setSigType CLOCK
+      foreach pin [$leaf getITerms] {
+        if {![$pin isOutputSignal] && ([lsearch -exact $pins $pin] >= 0 || [string match word_clock_delay_* [[$pin getInst] getName]])} {
+          $pin disconnect
+          $pin connect $net
+        }
+      }
+      [$cell findITerm A] connect $leaf
+      [$cell findITerm X] connect $net
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      lappend delay_cells $cell
+      incr stages
+      incr added
+    }
+    lappend next [list $leaf $pins $x $y $stages]
+  }
+  set groups $next
+  puts "clock_tree: round $round added $added word clock delay cells"
+  if {!$added} {
+    break
+  }
 }
 connect_supplies
 detailed_placement
@@ -154,16 +288,16 @@ puts $channel "Clock tree at slow_1p08V_125C and fast_1p32V_m40C, wires estimate
 puts $channel "SRAM clock taps, mean register latency [format %.3f $register_latency] ns before repair"
 puts $channel [join $taps \n]
 foreach clock {clk reg_clk} {
-  lassign [::clock_arrival::measure $clock] name pins means
+  set pins [register_clock_pins $clock]
   foreach corner {slow fast} {
     set times {}
-    dict for {pin corners} $pins {
-      lappend times [dict get $corners $corner]
+    foreach pin $pins {
+      lappend times [clock_arrival $pin $corner]
     }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
     puts $channel [format "%-8s %-5s registers %5d  latency min %.3f mean %.3f max %.3f ns  spread %.3f ns" \
-      $clock $corner [llength $times] [expr {[tcl::mathfunc::min {*}$times] * 1e9}] \
-      [expr {[dict get $means $corner] * 1e9}] [expr {[tcl::mathfunc::max {*}$times] * 1e9}] \
-      [expr {([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) * 1e9}]]
+      $clock $corner [llength $times] $low [mean_clock_arrival $clock $corner] $high [expr {$high - $low}]]
   }
 }
 puts $channel "hold buffers added: $hold_buffers"

@@ -96,18 +96,22 @@ foreach layer $::env(KEEPOUT_LAYERS) {
 }
 
 # SURVIVOR SRAMS
-# Each unit's band lies between two rows of its banks, pins facing the band. The outer rows
-# sit on the core edge and the inner rows border the keep-out. Every row ends short of the
-# east core edge, so that the band around the keep-out opens to both units.
+# Each unit's band lies between rows of its banks, pins facing the band. The outer rows sit
+# on the core edge. Bank 2 of each unit borders the keep-out, and the two banks 3 stand back
+# to back at mid height east of it, so that no region between SRAM rows is closed off from
+# its unit. Every row ends short of the east core edge.
 set survivor [$db findMaster $::env(SURVIVOR_SRAM)]
 set sram_width [expr {[$survivor getWidth] / double($dbu)}]
 set sram_height [expr {[$survivor getHeight] / double($dbu)}]
 set row_x0 [snap [expr {$core_x1 - $::env(EAST_GAP) - 2.0 * $sram_width - $::env(ROW_GAP)}] $core_x0 $site_width]
 set row_x1 [snap [expr {$row_x0 + $sram_width + $::env(ROW_GAP)}] $core_x0 $site_width]
 set halo $::env(KEEPOUT_HALO)
+set middle [expr {($keepout_y0 + $keepout_y1) / 2.0}]
 set rows [dict create \
   0,outer [list $core_y0 MX] \
   0,inner [list [snap [expr {$keepout_y0 - $halo - $sram_height}] $core_y0 $row_height] R0] \
+  0,middle [list [snap [expr {$middle - $::env(MIDDLE_GAP) / 2.0 - $sram_height}] $core_y0 $row_height] R0] \
+  1,middle [list [snap [expr {$middle + $::env(MIDDLE_GAP) / 2.0}] $core_y0 $row_height] MX] \
   1,inner [list [snap [expr {$keepout_y1 + $halo}] $core_y0 $row_height] MX] \
   1,outer [list [expr {$core_y1 - $sram_height}] R0]]
 
@@ -120,7 +124,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^(?:unit1\.)?u_lvu([01])\.u_survivor\.u_bank([0-3])\.u_macro$} [$inst getName] -> unit bank]} {
     error "floorplan: survivor SRAM [$inst getName] is not in a known unit and bank"
   }
-  set row [expr {$bank < 2 ? "outer" : "inner"}]
+  set row [lindex {outer outer inner middle} $bank]
   lassign [dict get $rows $unit,$row] y orientation
   set x [expr {$bank % 2 == 0 ? $row_x0 : $row_x1}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation

@@ -17,6 +17,22 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 # the flow before detailed routing; the congestion map is written either way.
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
 
+# REPAIR ON GLOBAL ROUTES
+# Slew, capacitance, setup and hold are repaired against the routed wires, and the nets of
+# moved cells are routed again incrementally after each legalization.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_hold.rpt
+connect_supplies
+
 # ANTENNAS
 # Diodes go in before fill, while the rows still have room for them.
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)

@@ -58,14 +58,20 @@ proc order_chains {flops count strip} {
     set y0 [lindex $band 0 2]
     set y1 [lindex $band end 2]
     set strips [expr {max(2, 2 * round(($y1 - $y0) / (2.0 * $strip)))}]
+    # Within a strip, the survivor word registers of each short span come first, so that a
+    # word register, whose clock runs late, mostly shifts in from another one.
     set keyed {}
     foreach flop $band {
       lassign $flop inst x y
       set index [expr {min($strips - 1, int(($y - $y0) / max($y1 - $y0, 1.0) * $strips))}]
       set along [expr {$index % 2 == 0 ? $x : -$x}]
-      lappend keyed [list $index $along $inst $x $y]
+      set span [expr {int(floor($along / $::env(SCAN_SPAN)))}]
+      set late [expr {[regexp $::env(WORD_REGISTERS) [$inst getName]] ? 0 : 1}]
+      lappend keyed [list $index $along $inst $x $y $span $late]
     }
     set ordered [lsort -real -index 1 $keyed]
+    set ordered [lsort -integer -index 6 $ordered]
+    set ordered [lsort -integer -index 5 $ordered]
     set ordered [lsort -integer -index 0 $ordered]
 
     # A chain must not end on the first stage of a synchronizer.
@@ -98,7 +104,7 @@ foreach chain $chains {
   set last_x [lindex $chain 0 3]
   set last_y [lindex $chain 0 4]
   foreach link $chain {
-    lassign $link strip_index along inst x y
+    lassign $link strip_index along inst x y span late
     set shift_in [$inst findITerm SCD]
     $shift_in disconnect
     $shift_in connect $previous
