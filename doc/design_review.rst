@@ -4,6 +4,7 @@ Chlef-CHDEC design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported the faults they could show.
 A second reading of the plan later added three cases (rows 16 to 18).
+Rows 19 and 20 come from the first full pass through the flow and change the floorplan and the clock tree. They have not yet had a review of their own.
 Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it.
 
 .. list-table::
@@ -105,3 +106,13 @@ Each row gives the failing case, its severity, the fix now in the plan or the re
      - serious
      - After its reset the core side ignores the synchronized request for 64 ``clk`` cycles, which outlasts the port's turnaround for ``reg_clk`` periods up to about 233 ns.
      - ``test=core_reset`` (short reset at swept phases of a read)
+   * - 19
+     - With both banks 2 and 3 of each unit in the inner rows, the band around the keep-out met the unit bands only at the row ends. It took about a quarter of the cells, and global routing sent 351 nets more than three times their half-perimeter round the rows (a net of 148 um took a 1,130 um path), which left setup 7.4 ns short.
+     - serious
+     - The banks 3 stand back to back at mid height east of the keep-out, so each unit's band reaches down to its bank 3 and no region is closed off.
+     - run 06 (global route detours and setup)
+   * - 20
+     - The fix of row 13 could not move the SRAM clock ahead of the registers, because the SRAM enables had no setup slack at equal latency. The data inputs' hold window took 1,937 hold buffers in the SRAM pin channels, whose slew reached 3.5 ns there after global routing.
+     - serious
+     - The survivor word registers take their clock through one to three delay cells on leaves of their own, added while the SRAM inputs they drive miss hold.
+     - runs 05 and 06 (delay cells, hold buffers, hold at both corners)

@@ -393,6 +393,15 @@ Clocks, resets and modes
 - Full scan. Eight core chains on ``clk`` and one chain on ``reg_clk``, stitched by placement, with no chain ending on a synchronizer's first stage.
 - Clock gates (``chdec_clock_gate``, the kit's gate with a test enable on ``scan_en``) gate each unit's array and branch metrics, the traceback registers and the configuration registers.
 
+Clock tree
+----------
+
+- The SRAM clock pins are taken off the tree builder's sinks and hung on the register tree afterwards, each through its own buffer on the tree net whose latency lies nearest the mean register latency.
+- The SRAM data inputs hold about 1.0 ns past the clock at the slow corner (0.5 ns at the fast one), against 0.4 ns of clock to output, and the survivor word registers (``u_lvuN.u_acs.word``) drive 512 of them. These registers therefore take their clock through one to three delay cells (``sg13g2_dlygate4sd3_1``, about 0.7 ns slow and 0.3 ns fast) on leaves of their own. The flow adds a cell to a leaf while the SRAM inputs that its registers drive miss hold by more than 30 ps.
+- This costs nothing on setup. The paths into the word registers (the array's compare) gain the delay, and the word registers drive only the SRAMs, whose data inputs have a setup time of about -0.9 ns, and the traceback's first nibbles.
+- The SRAM clock cannot run ahead of the registers instead, because the write and memory enables, which come from the traceback's control logic, have no setup slack at equal latency.
+- The scan chains take the word registers of each 20 um span of a strip together, so that most shift paths into a late-clocked register start at another one.
+
 Floorplan
 ---------
 
@@ -403,18 +412,21 @@ The process-monitor keep-out is a square of 6% of the die area, centred 40% in f
 
     north edge       out_ pins
     +--------+----------------------------------------------+
-    | output | U1 bank 0, bank 1   (R0, pins down)          |
-    | packer |        unit 1 array, BMU, traceback          |
-    |        | U1 bank 2, bank 3   (MX, pins up)     |      |
-    | front  |         [keep-out]     unit cells     | gap  |
-    | end,   | U0 bank 2, bank 3   (R0, pins down)   |      |
-    | inbuf  |        unit 0 array, BMU, traceback          |
-    |        | U0 bank 0, bank 1   (MX, pins up)            |
+    | output | U1 bank 0            U1 bank 1  (R0, pins down)|
+    | packer |        unit 1 array, BMU, traceback    |     |
+    |        | U1 bank 2 (MX, up) |                   |     |
+    | front  |                    | U1 bank 3 (MX, up)| gap |
+    | end,   |  [keep-out]        | U0 bank 3 (R0, dn)|     |
+    | inbuf  | U0 bank 2 (R0, dn) |                   |     |
+    |        |        unit 0 array, BMU, traceback    |     |
+    |        | U0 bank 0            U0 bank 1  (MX, pins up)|
     +--------+----------------------------------------------+
     west edge: in_, reg_, clocks, resets, scan
 
-- Each unit is a band between two SRAM rows whose pin edges face its array.
-- The inner rows stop about 200 um short of the east core edge, so the middle band east of the keep-out opens to both unit bands.
+- Each unit's band lies between its SRAM rows, whose pin edges face its array.
+- Bank 2 of each unit borders the keep-out. The two banks 3 stand back to back at mid height east of the keep-out, 20 um apart with no rows between them, so each unit's band reaches down to its bank 3 east of the keep-out.
+- An earlier arrangement put bank 3 beside bank 2 in the inner rows. The band around the keep-out then met the unit bands only at the ends of the inner rows, and global routing sent its nets 500 to 900 um round them (run 04).
+- Every row stops 200 um short of the east core edge, so the east end of the core joins all bands.
 - The west column holds receive, the input buffer, the dispatcher, the register block and the output packer.
 - Signals use Metal1 to Metal5. The grid is Metal1 rails, Metal5 horizontal straps (also across the SRAMs, to reach their Metal4 supply pins) and TopMetal1 vertical straps, which carry the block's supply pins. TopMetal2 is left to the chip.
 - As built, the Metal5 straps run only across the survivor SRAMs (20 um pitch, reaching their Metal4 pins). Straps over the standard-cell rows blocked the via stacks from the Metal1 rails to TopMetal1 (PDN-0179), so the rails reach TopMetal1 directly, and the input buffer, which lies on its side, is reached from TopMetal1 by stacked vias. Static drop has not been measured on this grid yet.

@@ -296,8 +296,9 @@ foreach clock {clk reg_clk} {
     }
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     puts $channel [format "%-8s %-5s registers %5d  latency min %.3f mean %.3f max %.3f ns  spread %.3f ns" \
-      $clock $corner [llength $times] $low [mean_clock_arrival $clock $corner] $high [expr {$high - $low}]]
+      $clock $corner [llength $times] $low $mean $high [expr {$high - $low}]]
   }
 }
 puts $channel "hold buffers added: $hold_buffers"
