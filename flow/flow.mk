@@ -105,13 +105,17 @@ $(B)/final.gds: $(B)/stamps/gds.sha
 	  > $(B)/logs/gds.log 2>&1 || { tail -20 $(B)/logs/gds.log; exit 1; }
 
 # SIGN-OFF
-# The command judges the final database, then the project's own checks run on it.
+# The command judges the final database, then the project's own checks run on it. Every
+# check runs even after one fails, and the target fails if any did.
+SIGNOFF_JOBS ?= 8
 signoff: final
-	signoff run signoff/chdec.toml -j 6 -D flow_build=$(FLOW_BUILD)
-	tools/xcheck
-	tools/xcheck --netlist $(B)/final.v
-	tools/check_floorplan $(B)/final.odb
-	tools/check_scan $(B)/final.odb
+	@status=0; \
+	signoff run signoff/chdec.toml -j $(SIGNOFF_JOBS) -D flow_build=$(FLOW_BUILD) || status=1; \
+	tools/xcheck || status=1; \
+	tools/xcheck --netlist $(B)/final.v || status=1; \
+	tools/check_floorplan $(B)/final.odb || status=1; \
+	tools/check_scan $(B)/final.odb || status=1; \
+	exit $$status
 
 flow-settings:
 	@$(foreach v,CORE_UTILIZATION DIE_ASPECT KEEPOUT_FRACTION KEEPOUT_CENTER_X KEEPOUT_CENTER_Y KEEPOUT_LAYERS \
