@@ -115,6 +115,7 @@ signoff: final
 	tools/xcheck --netlist $(B)/final.v || status=1; \
 	tools/check_floorplan $(B)/final.odb || status=1; \
 	tools/check_scan $(B)/final.odb || status=1; \
+	tools/scan_shift $(B)/final.v $(B)/scan_shift || status=1; \
 	exit $$status
 
 flow-settings:
