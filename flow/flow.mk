@@ -15,7 +15,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan scan grid global_place detail_place place_report scan_chains clock_tree \
-  global_route detail_route route final signoff flow-settings FORCE
+  global_route detail_route route final congestion_map signoff flow-settings FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -97,6 +97,10 @@ $(B)/%.odb: $(B)/stamps/%.sha
 $(B)/reports/placed_timing.txt: $(B)/stamps/7_place_report.sha
 	@mkdir -p $(B)/logs
 	$(OPENROAD) $(FLOW_SCRIPTS)/place_report.tcl > $(B)/logs/7_place_report.log 2>&1 || { tail -20 $(B)/logs/7_place_report.log; exit 1; }
+
+# The heat map of the global routes is a picture only, and feeds no later stage.
+congestion_map: $(B)/9_global_route.odb
+	$(OPENROAD) $(FLOW_SCRIPTS)/congestion_map.tcl > $(B)/logs/congestion_map.log 2>&1 || { tail -20 $(B)/logs/congestion_map.log; exit 1; }
 
 # The DEF is streamed with the kit's cell and SRAM layouts.
 $(B)/final.gds: $(B)/stamps/gds.sha
