@@ -15,7 +15,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan scan grid global_place detail_place place_report scan_chains clock_tree \
-  global_route detail_route route final congestion_map signoff flow-settings FORCE
+  global_route detail_route route_repair route final congestion_map signoff flow-settings FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -28,7 +28,8 @@ scan_chains: $(B)/7_scan_chains.odb
 clock_tree: $(B)/8_clock_tree.odb
 global_route: $(B)/9_global_route.odb
 detail_route: $(B)/10_detail_route.odb
-route: detail_route
+route_repair: $(B)/11_route_repair.odb
+route: route_repair
 final: $(B)/final.gds
 
 # CONTENT STAMPS
@@ -79,7 +80,10 @@ $(B)/stamps/9_global_route.sha: $(B)/8_clock_tree.odb FORCE
 $(B)/stamps/10_detail_route.sha: $(B)/9_global_route.odb FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS)/detail_route.tcl $(LOAD_CORNERS),$(ROUTE_SETTINGS))
 
-$(B)/stamps/final.sha: $(B)/10_detail_route.odb FORCE
+$(B)/stamps/11_route_repair.sha: $(B)/10_detail_route.odb FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS)/route_repair.tcl $(LOAD_CORNERS),$(ROUTE_SETTINGS))
+
+$(B)/stamps/final.sha: $(B)/11_route_repair.odb FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS)/final.tcl $(LOAD_CORNERS),FILL_CELLS)
 
 $(B)/stamps/gds.sha: $(B)/final.odb FORCE

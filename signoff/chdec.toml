@@ -72,6 +72,18 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "in scan shift test_mode bypasses the reset synchronizers, so the tester drives both resets from the pins"
 
+# REGISTER PORT WIDTH
+# The register map's widest field ends at bit 15, and fields not listed read 0.
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[16]", "reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "no register has a field above bit 15, so the upper half of every read is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[3]", "reg_wdata[7]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable field uses bits 3, 7 or 14 to 31 (CONTROL [1:0] and [8], LIST_RULE [2:0], [6:4] and [13:8]), so those write bits are ignored"
+
 # COVERAGE
 [[coverage.exclude]]
 module = "chdec_codes_pkg"

@@ -1,7 +1,7 @@
 set ::two_corners 1
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/open.tcl
-open_stage $build/10_detail_route.odb
+open_stage $build/11_route_repair.odb
 
 set block [ord::get_db_block]
 

@@ -1,0 +1,110 @@
+set ::two_corners 1
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/open.tcl
+open_stage $build/10_detail_route.odb
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# EXTRACTED TIMING
+# Global-route estimates put the clock tree about 1.3 ns later than extraction does, while
+# the word registers' delay cells keep their delay, so short paths into those registers
+# pass hold on estimates and miss it once extracted. They are repaired here on the routed
+# wires.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+proc slack_summary {} {
+  set text {}
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
+      if {$path eq ""} {
+        error "route_repair: no $delay path at the $corner corner"
+      }
+      lappend text "$corner $delay [format %.3f [get_property $path slack]]"
+    }
+  }
+  return [join $text ", "]
+}
+puts "route_repair: before [slack_summary]"
+
+# Each net's pins, with their cells' places and masters, before the repair. A net whose
+# record changes is routed again: the repair adds, moves and resizes cells, removes
+# buffers and swaps pins.
+proc net_record {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    lappend pins [list [$inst getName] [[$pin getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_record $net]
+  }
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+connect_supplies
+detailed_placement
+
+set touched [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $before $name] || [dict get $before $name] ne [net_record $net])} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "route_repair: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# DETAILED ROUTE AND FILL
+filler_placement $::env(FILL_CELLS)
+connect_supplies
+detailed_route -output_drc $build/reports/route_repair_drc.rpt -verbose 1
+
+# ANTENNAS
+# Diodes go beside the gates of nets that still break the ratio, in the room that fill
+# leaves once it is taken out, and those nets are routed again.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  remove_fillers
+  repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+  filler_placement $::env(FILL_CELLS)
+  connect_supplies
+  detailed_route -output_drc $build/reports/route_repair_drc.rpt -verbose 1
+}
+sta::redirect_string_begin
+check_antennas -verbose
+set antennas [sta::redirect_string_end]
+set failed [catch {check_placement -verbose} message]
+if {$failed} {
+  error "route_repair: $message"
+}
+
+save_stage $build/11_route_repair.odb
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+set channel [open $build/reports/route_repair.txt w]
+puts $channel "route_repair: [dict size $touched] nets routed again"
+puts $channel "route_repair: after [slack_summary]"
+puts $channel $antennas
+close $channel
+puts "route_repair: after [slack_summary]"
