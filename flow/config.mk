@@ -91,15 +91,18 @@ export SRAM_CLOCK_BUFFER := sg13g2_buf_4
 # The SRAMs' write and memory enables have no setup slack at equal latency, so their clock
 # cannot run ahead of the registers. The data inputs' late hold window is met by running the
 # survivor word registers late instead (one delay cell is about 0.7 ns slow, 0.3 ns fast).
+# In shift every register lies on a port path and must stay within 1.2 ns of the mean
+# latency, so a group gets one delay cell at most, and hold buffers cover the rest.
 export SRAM_CLOCK_ADVANCE := 0.0
 export WORD_CLOCK_DELAY := sg13g2_dlygate4sd3_1
+export WORD_CLOCK_BUFFER := sg13g2_buf_4
 export WORD_CLOCK_STEP := 0.3
-export WORD_CLOCK_STAGES := 3
+export WORD_CLOCK_STAGES := 1
 export SETUP_MARGIN := 0.0
 export HOLD_MARGIN := 0.05
 export REPAIR_TNS_PERCENT := 10
 CLOCK_TREE_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
-  SRAM_CLOCK_BUFFER SRAM_CLOCK_ADVANCE WORD_REGISTERS WORD_CLOCK_DELAY WORD_CLOCK_STEP WORD_CLOCK_STAGES \
+  SRAM_CLOCK_BUFFER SRAM_CLOCK_ADVANCE WORD_REGISTERS WORD_CLOCK_DELAY WORD_CLOCK_BUFFER WORD_CLOCK_STEP WORD_CLOCK_STAGES \
   SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT
 
 # ROUTING

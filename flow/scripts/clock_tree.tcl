@@ -139,6 +139,7 @@ detailed_placement
 # compare paths into the word registers gain the same time, and what the registers drive
 # (the SRAMs and the traceback's first nibbles) has slack to give.
 set delay_master [$db findMaster $::env(WORD_CLOCK_DELAY)]
+set buffer_master [$db findMaster $::env(WORD_CLOCK_BUFFER)]
 set word_leaves [dict create]
 foreach inst [$block getInsts] {
   if {[regexp $::env(WORD_REGISTERS) [$inst getName]]} {
@@ -218,8 +219,24 @@ for {set round 0} {$round < $::env(WORD_CLOCK_STAGES)} {incr round} {
       set cell [odb::dbInst_create $block $delay_master word_clock_delay_[llength $delay_cells]]
       set net [odb::dbNet_create $block word_clock_[llength $delay_cells]]
       $net setSigType CLOCK
+
+      # The first delay cell of a group drives its registers through a buffer, because the
+      # delay cell's own output slew is over 200 ps at the typical corner.
+      if {$stages == 0} {
+        set buffer [odb::dbInst_create $block $buffer_master word_clock_buffer_[llength $delay_cells]]
+        set buffered [odb::dbNet_create $block word_clock_buffered_[llength $delay_cells]]
+        $buffered setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        foreach pin $pins {
+          $pin disconnect
+          $pin connect $buffered
+        }
+      }
       foreach pin [$leaf getITerms] {
-        if {![$pin isOutputSignal] && ([lsearch -exact $pins $pin] >= 0 || [string match word_clock_delay_* [[$pin getInst] getName]])} {
+        if {![$pin isOutputSignal] && [string match word_clock_delay_* [[$pin getInst] getName]]} {
           $pin disconnect
           $pin connect $net
         }
@@ -301,6 +318,14 @@ foreach clock {clk reg_clk} {
       $clock $corner [llength $times] $low $mean $high [expr {$high - $low}]]
   }
 }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [get_pins [$inst getName]/A_CLK]
+    puts $channel [format "%-36s clock pin at %.3f ns slow, %.3f ns fast" [$inst getName] \
+      [clock_arrival $pin slow] [clock_arrival $pin fast]]
+  }
+}
+puts $channel "word clock delay cells: [llength $delay_cells]"
 puts $channel "hold buffers added: $hold_buffers"
 sta::redirect_string_begin
 foreach corner {slow fast} {
