@@ -15,7 +15,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan scan grid global_place detail_place place_report scan_chains clock_tree \
-  global_route detail_route route_repair route final congestion_map signoff flow-settings FORCE
+  global_route detail_route route_repair route final congestion_map handoff signoff flow-settings FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -112,11 +112,34 @@ $(B)/final.gds: $(B)/stamps/gds.sha
 	  -rd design=$(B)/final.def -rd output=$@ -rd lefs="$(KIT_LEFS)" -rd streams="$(CELL_GDS) $(MACRO_GDS)" \
 	  > $(B)/logs/gds.log 2>&1 || { tail -20 $(B)/logs/gds.log; exit 1; }
 
+# HAND-OFF VIEWS
+# The functional session writes the abstract, netlist, parasitics and its constraints, and
+# the shift session its constraints only. Each corner's timing model is written in a session
+# of its own, from the functional constraints and that corner's parasitics.
+HANDOFF_VIEWS := $(addprefix $(B)/handoff/$(DESIGN_TOP),.lef .v _slow.spef _fast.spef _func.sdc _shift.sdc _slow.lib _fast.lib)
+
+handoff: $(HANDOFF_VIEWS)
+
+$(B)/stamps/handoff.sha: $(B)/final.odb FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS)/handoff.tcl $(FLOW_SCRIPTS)/handoff_timing.tcl $(LOAD_CORNERS) \
+	  $(PLATFORM_DIR)/IHP_rcx_patterns.rules,FILL_CELLS)
+
+$(HANDOFF_VIEWS) &: $(B)/stamps/handoff.sha
+	@mkdir -p $(B)/logs
+	SIGNOFF_MODE=func $(OPENROAD) $(FLOW_SCRIPTS)/handoff.tcl > $(B)/logs/handoff_func.log 2>&1 \
+	  || { tail -20 $(B)/logs/handoff_func.log; exit 1; }
+	SIGNOFF_MODE=shift $(OPENROAD) $(FLOW_SCRIPTS)/handoff.tcl > $(B)/logs/handoff_shift.log 2>&1 \
+	  || { tail -20 $(B)/logs/handoff_shift.log; exit 1; }
+	HANDOFF_CORNER=slow $(OPENROAD) $(FLOW_SCRIPTS)/handoff_timing.tcl > $(B)/logs/handoff_slow.log 2>&1 \
+	  || { tail -20 $(B)/logs/handoff_slow.log; exit 1; }
+	HANDOFF_CORNER=fast $(OPENROAD) $(FLOW_SCRIPTS)/handoff_timing.tcl > $(B)/logs/handoff_fast.log 2>&1 \
+	  || { tail -20 $(B)/logs/handoff_fast.log; exit 1; }
+
 # SIGN-OFF
 # The command judges the final database, then the project's own checks run on it. Every
 # check runs even after one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 8
-signoff: final
+signoff: final handoff
 	@status=0; \
 	signoff run signoff/chdec.toml -j $(SIGNOFF_JOBS) -D flow_build=$(FLOW_BUILD) || status=1; \
 	tools/xcheck || status=1; \
