@@ -113,8 +113,17 @@ export ROUTE_LAYER_ADJUSTMENTS := Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3
 export ANTENNA_DIODE := sg13g2_antennanp
 export ANTENNA_MARGIN := 10
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT \
   ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
+
+# EXTRACTION AND ROUTE REPAIR
+# The corners take the platform's OpenRCX rules 11% up and down, as sign-off does. The
+# repair on routed wires keeps 15% of slew and capacitance in hand.
+export RC_SLOW_FACTOR := 1.11
+export RC_FAST_FACTOR := 0.89
+export ROUTE_REPAIR_SLEW_MARGIN := 15
+ROUTE_REPAIR_SETTINGS := $(ROUTE_SETTINGS) RC_SLOW_FACTOR RC_FAST_FACTOR ROUTE_REPAIR_SLEW_MARGIN
 
 # LAYOUT STREAM
 export CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds

@@ -81,10 +81,10 @@ $(B)/stamps/10_detail_route.sha: $(B)/9_global_route.odb FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS)/detail_route.tcl $(LOAD_CORNERS),$(ROUTE_SETTINGS))
 
 $(B)/stamps/11_route_repair.sha: $(B)/10_detail_route.odb FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS)/route_repair.tcl $(LOAD_CORNERS),$(ROUTE_SETTINGS))
+	$(call stamp,$< $(FLOW_SCRIPTS)/route_repair.tcl $(FLOW_SCRIPTS)/extract.tcl $(LOAD_CORNERS),$(ROUTE_REPAIR_SETTINGS))
 
 $(B)/stamps/final.sha: $(B)/11_route_repair.odb FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS)/final.tcl $(LOAD_CORNERS),FILL_CELLS)
+	$(call stamp,$< $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/extract.tcl $(LOAD_CORNERS),FILL_CELLS RC_SLOW_FACTOR RC_FAST_FACTOR)
 
 $(B)/stamps/gds.sha: $(B)/final.odb FORCE
 	$(call stamp,$(B)/final.def $(FLOW_SCRIPTS)/gds.py $(KIT_LEFS) $(CELL_GDS) $(MACRO_GDS),)

@@ -1,6 +1,7 @@
 set ::two_corners 1
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/open.tcl
+source $::env(FLOW_SCRIPTS)/extract.tcl
 open_stage $build/11_route_repair.odb
 
 set block [ord::get_db_block]
@@ -13,10 +14,10 @@ write_def $build/final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $build/final.v
 
 # ROUTED TIMING
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+extract_corners $build
 set channel [open $build/reports/final_timing.txt w]
 sta::redirect_string_begin
-puts "Routed design at slow_1p08V_125C and fast_1p32V_m40C, flow mode, parasitics extracted by OpenRCX"
+puts "Routed design at slow_1p08V_125C and fast_1p32V_m40C, flow mode, parasitics extracted by OpenRCX at maximum RC (slow) and minimum RC (fast)"
 foreach corner {slow fast} {
   puts "corner $corner"
   report_checks -path_delay max -corner $corner -format slack_only -digits 3

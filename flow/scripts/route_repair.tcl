@@ -1,6 +1,7 @@
 set ::two_corners 1
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/open.tcl
+source $::env(FLOW_SCRIPTS)/extract.tcl
 open_stage $build/10_detail_route.odb
 
 set block [ord::get_db_block]
@@ -10,11 +11,9 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 }
 
 # EXTRACTED TIMING
-# Global-route estimates put the clock tree about 1.3 ns later than extraction does, while
-# the word registers' delay cells keep their delay, so short paths into those registers
-# pass hold on estimates and miss it once extracted. They are repaired here on the routed
-# wires.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+# Setup, hold, slew and capacitance are repaired once more on the routed wires, at the RC of
+# each corner.
+extract_corners $build
 proc slack_summary {} {
   set text {}
   foreach corner {slow fast} {
@@ -51,10 +50,19 @@ foreach net [$block getNets] {
   }
 }
 
+# SHIFT RESETS
+# In shift both resets come straight from the pins and keep their removal checks, which the
+# flow's mode leaves out because it releases them through the synchronizers.
+reset_path -hold -from [get_ports {rst_n reg_rst_n}]
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival reg_clk] -min 0.0 [get_ports reg_rst_n]
+
 # REPAIR
+# Every port that switches gets a buffer of its own next to its pin.
 remove_fillers
 global_route -start_incremental
-repair_design
+buffer_ports -inputs -outputs
+repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 connect_supplies
@@ -101,7 +109,7 @@ if {$failed} {
 
 save_stage $build/11_route_repair.odb
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+extract_corners $build
 set channel [open $build/reports/route_repair.txt w]
 puts $channel "route_repair: [dict size $touched] nets routed again"
 puts $channel "route_repair: after [slack_summary]"
