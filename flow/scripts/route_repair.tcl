@@ -5,6 +5,7 @@ source $::env(FLOW_SCRIPTS)/extract.tcl
 open_stage $build/10_detail_route.odb
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -50,18 +51,41 @@ foreach net [$block getNets] {
   }
 }
 
-# SHIFT RESETS
-# In shift both resets come straight from the pins and keep their removal checks, which the
-# flow's mode leaves out because it releases them through the synchronizers.
-reset_path -hold -from [get_ports {rst_n reg_rst_n}]
-set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival reg_clk] -min 0.0 [get_ports reg_rst_n]
-
 # REPAIR
 # Every port that switches gets a buffer of its own next to its pin.
 remove_fillers
 global_route -start_incremental
 buffer_ports -inputs -outputs
+
+# SHIFT RESETS
+# In shift the core reset comes straight from its pin, and its removal checks at the
+# synchronizer and at the late-clocked word registers fail by up to 0.43 ns. The flow's
+# mode cannot see them, because it releases the reset through the synchronizer and has no
+# hold check from the pin, so a delay cell follows the port buffer. Assertion is
+# asynchronous and bounded to a core period in func, which the cell does not approach.
+foreach port $::env(DELAYED_RESETS) {
+  set port_net [[$block findBTerm $port] getNet]
+  set buffer ""
+  foreach pin [$port_net getITerms] {
+    set buffer [$pin getInst]
+  }
+  if {$buffer eq "" || [llength [$port_net getITerms]] != 1} {
+    error "route_repair: $port has no port buffer of its own"
+  }
+  set reset_net [[$buffer findITerm X] getNet]
+  set cell [odb::dbInst_create $block [$db findMaster $::env(RESET_DELAY_CELL)] ${port}_delay]
+  set delayed [odb::dbNet_create $block ${port}_delayed]
+  foreach pin [$reset_net getITerms] {
+    if {![$pin isOutputSignal]} {
+      $pin disconnect
+      $pin connect $delayed
+    }
+  }
+  [$cell findITerm A] connect $reset_net
+  [$cell findITerm X] connect $delayed
+  $cell setLocation {*}[$buffer getLocation]
+  $cell setPlacementStatus PLACED
+}
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
