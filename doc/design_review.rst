@@ -114,5 +114,5 @@ Each row gives the failing case, its severity, the fix now in the plan or the re
    * - 20
      - The fix of row 13 could not move the SRAM clock ahead of the registers, because the SRAM enables had no setup slack at equal latency. The data inputs' hold window took 1,937 hold buffers in the SRAM pin channels, whose slew reached 3.5 ns there after global routing.
      - serious
-     - The survivor word registers take their clock through one to three delay cells on leaves of their own, added while the SRAM inputs they drive miss hold.
-     - runs 05 and 06 (delay cells, hold buffers, hold at both corners)
+     - The survivor word registers take their clock through a delay cell and a buffer on leaves of their own, where the SRAM inputs they drive miss hold. Up to three cells (run 06) broke the port-skew limit in ``shift`` (1.6 ns against 1.2 ns), so a leaf takes one at most.
+     - runs 05 to 07 (delay cells, hold buffers, hold at both corners, clock checks)

@@ -397,8 +397,9 @@ Clock tree
 ----------
 
 - The SRAM clock pins are taken off the tree builder's sinks and hung on the register tree afterwards, each through its own buffer on the tree net whose latency lies nearest the mean register latency.
-- The SRAM data inputs hold about 1.0 ns past the clock at the slow corner (0.5 ns at the fast one), against 0.4 ns of clock to output, and the survivor word registers (``u_lvuN.u_acs.word``) drive 512 of them. These registers therefore take their clock through one to three delay cells (``sg13g2_dlygate4sd3_1``, about 0.7 ns slow and 0.3 ns fast) on leaves of their own. The flow adds a cell to a leaf while the SRAM inputs that its registers drive miss hold by more than 30 ps.
-- This costs nothing on setup. The paths into the word registers (the array's compare) gain the delay, and the word registers drive only the SRAMs, whose data inputs have a setup time of about -0.9 ns, and the traceback's first nibbles.
+- The SRAM data inputs hold about 1.0 ns past the clock at the slow corner (0.4 ns at the fast one), against 0.4 ns of clock to output, and the survivor word registers (``u_lvuN.u_acs.word``) drive 512 of them. A leaf of these registers whose SRAM inputs miss hold by more than 30 ps therefore takes its clock through one delay cell (``sg13g2_dlygate4sd3_1``, about 0.7 ns slow and 0.3 ns fast) and a buffer, and hold buffers cover what remains.
+- One cell is the most a leaf can take. In ``shift`` every register lies on a port path and must stay within 1.2 ns (3% of 40 ns) of the mean latency, and the delay cell's own output slew (over 200 ps at the typical corner) is above the 150 ps allowed at clock pins, hence the buffer.
+- The paths into the word registers (the array's compare) gain the delay, and the word registers drive only the SRAMs, whose data inputs have a setup time of about -0.9 ns, and the traceback's first nibbles. Short paths into the word registers need hold buffers instead.
 - The SRAM clock cannot run ahead of the registers instead, because the write and memory enables, which come from the traceback's control logic, have no setup slack at equal latency.
 - The scan chains take the word registers of each 20 um span of a strip together, so that most shift paths into a late-clocked register start at another one.
 
