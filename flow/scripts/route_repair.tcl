@@ -99,14 +99,16 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+puts "route_repair: [dict size $touched] nets changed"
+global_route -end_incremental
+
+# Every signal wire is taken out and routed again from its guide. Detailed routing on top
+# of wires read back from the database stopped on jogs at SRAM and port pins (DRT-1010).
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-puts "route_repair: [dict size $touched] nets to route again"
-global_route -end_incremental
 
 # DETAILED ROUTE AND FILL
 filler_placement $::env(FILL_CELLS)
@@ -135,7 +137,7 @@ save_stage $build/11_route_repair.odb
 
 extract_corners $build
 set channel [open $build/reports/route_repair.txt w]
-puts $channel "route_repair: [dict size $touched] nets routed again"
+puts $channel "route_repair: [dict size $touched] nets changed by the repair"
 puts $channel "route_repair: after [slack_summary]"
 puts $channel $antennas
 close $channel
