@@ -3,6 +3,8 @@ Runs
 
 Each row is one flow run, with the commit it built and its record.
 Timing is at slow_1p08V_125C in ``func``; before the clock tree, clocks are ideal and wires are estimated from placement.
+From run 06 on, a routed run's figures are the sign-off command's, with extracted parasitics.
+Pictures in ``img/`` are the flow's own, scaled by ``tools/picture.py`` (``klayout -b -r tools/picture.py -rd src=IN -rd dst=OUT``).
 
 .. list-table::
    :header-rows: 1
@@ -57,3 +59,23 @@ Timing is at slow_1p08V_125C in ``func``; before the clock tree, clocks are idea
      - not run
      - not measured
      - ``04_clock_tree_global_route.rst``
+   * - 05
+     - 72632aa with the stages of 7822879
+     - global route
+     - -1.994
+     - -1,415
+     - -0.495
+     - 0
+     - not run
+     - not measured
+     - ``05_late_word_clock.rst``
+   * - 06
+     - ada6e1e (clean checkout)
+     - GDS, full sign-off
+     - -0.958
+     - -4.62
+     - -0.193 slow, -0.187 fast
+     - 0
+     - 0 router markers; KLayout deck in the record
+     - 84,629 placed / 49.7%
+     - ``06_middle_banks.rst``
