@@ -500,6 +500,24 @@ It generates the vector files in ``tests/cases/`` that the testbench reads.
 The workload compares its output trace, every beat with its cycle, against the trace recorded from the first passing RTL.
 A restructured RTL must match it beat for beat and cycle for cycle.
 
+Beside the sign-off command, ``make signoff`` runs the project's own checks on the final database and netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+   * - ``tools/xcheck``
+     - four-state simulation in Icarus of the RTL and of the final netlist: no control output is unknown after either reset
+   * - ``tools/scan_shift``
+     - every chain traced in the final netlist from ``scan_in`` to ``scan_out``, then shifted in Icarus with random data, zeros and ones, each ``scan_out`` equal to its ``scan_in`` delayed by the traced length
+   * - ``tools/check_scan``
+     - every flip-flop a scan twin with its enable from ``scan_en``, nine chains of one clock each, none ending on a synchronizer's first stage
+   * - ``tools/check_floorplan``
+     - utilization by the specification's definition, die aspect, keep-out size, place and layers, pin sides, macro orientation, grid layers and density per band
+
+Clock insertion and skew for each domain are reported by the clock tree stage (``reports/clock_tree.txt``) and by sign-off. The specification sets no limit on them beyond sign-off's own.
+
 Vector files
 ~~~~~~~~~~~~
 
