@@ -88,3 +88,43 @@ Fixes that followed
 - ``extract.tcl`` writes one SPEF a corner (the OpenRCX rules 11% up for slow, 11% down for fast) and reads each with ``read_spef -corner``. On this route it gives -0.94 ns slow on sign-off's worst path (-0.96 ns at sign-off).
 - A new stage, ``11_route_repair``, repairs on the extracted route: port buffers, fanout, slew and capacitance with 15% margin, hold, setup, a delay cell behind the ``rst_n`` port buffer, rerouting of every net whose pins, cells or places changed, and antenna repair with further detailed routes.
 - A word-register leaf takes one delay cell at most, behind a buffer (run 07).
+
+Run 06r: the route repair stage on this route
+---------------------------------------------
+
+The route repair stage of commit 31442dd ran on this run's routed database (build folder ``rr_build``, the stage script run directly, because the clock-tree script had since changed and make would have rebuilt from the tree), followed by ``final.tcl``.
+Sign-off ran with ``--only structure,placement,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions`` on the result. DRC, LVS, equivalence, gate-level simulation, power and IR drop were not rerun.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 06
+     - Run 06r
+   * - Extracted timing before the repair (slow setup, slow hold, fast hold)
+     - 
+     - -0.941, -0.208, -0.171 ns
+   * - Repair
+     - 
+     - 33 input and 61 output port buffers (sg13g2_buf_1), 14 repair buffers, 526 hold buffers, 95 cells resized; setup -0.004 ns before the new route
+   * - Antenna nets after routing
+     - 79
+     - 0 (157 and 4 diodes in two rounds)
+   * - Setup, func, slow (sign-off)
+     - -0.958 ns, 15 endpoints
+     - -0.765 ns, 719 endpoints, TNS -74.8 ns
+   * - Hold (sign-off)
+     - -0.193 ns slow, 190 endpoints at fast
+     - -0.048 ns fast, 3 endpoints
+   * - Removal in ``shift``
+     - -0.428 ns, 10 endpoints
+     - met
+   * - Electrical
+     - 82 ports unbuffered, 7 slew and 1 capacitance misses
+     - 2 capacitance misses at port buffers (351.3 fF against 300 fF)
+   * - Clock-pin slew, port skew in ``shift``
+     - 210.6 ps, 1.597 ns
+     - 203.5 ps, 1.62 ns (same tree)
+
+The repair met setup on the extracted route, and the new detailed route of every net lost it again over 719 endpoints (worst path ``u_lvu1.u_bmu.metric[146]`` to ``u_lvu1.u_acs.path_metric[406]``, with 1.72 ns in one ``o21ai_1`` driving a long route).
+Routing every net again was chosen because incremental routing on wires read back from the database stopped with DRT-1010. The next attempt routes only the changed nets, with the stale jogs removed from the nets that DRT-1010 names, or moves the repair on extracted-equivalent parasitics ahead of detailed routing.
