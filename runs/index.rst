@@ -79,3 +79,13 @@ Pictures in ``img/`` are the flow's own, scaled by ``tools/picture.py`` (``klayo
      - 0 router markers; KLayout deck in the record
      - 84,629 placed / 49.7%
      - ``06_middle_banks.rst``
+   * - 06r
+     - 31442dd route repair on the run-06 route
+     - route repair, partial sign-off
+     - -0.765
+     - -74.8
+     - -0.048 fast
+     - 0
+     - 0 router markers; deck not rerun
+     - 90,167 routed before repair
+     - ``06_middle_banks.rst``
