@@ -89,3 +89,13 @@ Pictures in ``img/`` are the flow's own, scaled by ``tools/picture.py`` (``klayo
      - 0 router markers; deck not rerun
      - 90,167 routed before repair
      - ``06_middle_banks.rst``
+   * - 07
+     - 23e2eea tree, 31442dd route repair (clean checkout of run 06)
+     - GDS, hand-off views, partial sign-off
+     - -0.636
+     - -471.9
+     - +0.034
+     - 0
+     - 0 router markers; deck not run
+     - 90,102 routed / 50.0%
+     - ``07_one_delay_cell.rst``
