@@ -43,7 +43,7 @@ Closed:
 - in run 06: equivalence, crossings, LVS, DRC, IR drop, power, routing, placement, grid, gate-level simulation, coverage and mutants pass at sign-off; in run 07 hold at every corner, antennas, structure, port skew and the port-buffer rule pass as well;
 - `tools/scan_shift` shifts all nine chains of the route-repaired netlist (run 06r), and `tools/check_scan` and `tools/check_floorplan` pass on it;
 
-Open (each stands in `signoff/pending` with its figure):
+Open (the sign-off misses and the own check's miss stand in `signoff/pending` with their figures):
 - setup at the slow corner: -0.636 ns on 1,401 endpoints in run 07. The route repair stage (`11_route_repair`) met setup on the extracted route (-0.042 ns on one endpoint) and lost it when it routed every net again. The worst paths start at soft-input ports whose `sg13g2_buf_1` port buffers drive up to 352.7 fF. Routing only the changed nets and stronger port buffers are the next steps (`runs/07_one_delay_cell.rst`);
 - clock-pin slew over 150 ps on six read registers, and one SRAM data input at 0.638 ns of slew against 0.595 ns (run 07);
 - no full sign-off run since run 06: DRC, LVS, gate-level simulation, power and IR drop passed there and were not rerun on the repaired route, and `runs/signoff.csv` has no recorded row;
