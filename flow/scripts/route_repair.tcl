@@ -136,9 +136,10 @@ if {$failed} {
 save_stage $build/11_route_repair.odb
 
 extract_corners $build
+set after [slack_summary]
 set channel [open $build/reports/route_repair.txt w]
 puts $channel "route_repair: [dict size $touched] nets changed by the repair"
-puts $channel "route_repair: after [slack_summary]"
+puts $channel "route_repair: after $after"
 puts $channel $antennas
 close $channel
-puts "route_repair: after [slack_summary]"
+puts "route_repair: after $after"
