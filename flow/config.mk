@@ -73,6 +73,13 @@ export PLACE_LAYER_ADJUSTMENT := 0.3
 export BAND_DENSITY_LIMIT := 0.55
 PLACE_SETTINGS := PLACE_DENSITY PLACE_LAYER_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
+# PORT BUFFERS
+# A delay cell follows the rst_n port buffer, for the reset's removal from the pin in shift.
+export PORT_BUFFER := sg13g2_buf_4
+export DELAYED_RESETS := rst_n
+export RESET_DELAY_CELL := sg13g2_dlygate4sd3_1
+DETAIL_PLACE_SETTINGS := $(PLACE_SETTINGS) PORT_BUFFER DELAYED_RESETS RESET_DELAY_CELL
+
 # SCAN CHAINS
 export SCAN_CORE_CHAINS := 8
 export SCAN_STRIP := 30
@@ -119,14 +126,15 @@ ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENTS SE
 
 # EXTRACTION AND ROUTE REPAIR
 # The corners take the platform's OpenRCX rules 11% up and down, as sign-off does. The
-# repair on routed wires keeps 15% of slew and capacitance in hand.
+# repair on routed wires keeps 15% of slew and capacitance and 50 ps of setup in hand,
+# because the nets that it changes are routed again afterwards.
 export RC_SLOW_FACTOR := 1.11
 export RC_FAST_FACTOR := 0.89
 export ROUTE_REPAIR_SLEW_MARGIN := 15
-export DELAYED_RESETS := rst_n
-export RESET_DELAY_CELL := sg13g2_dlygate4sd3_1
+export ROUTE_REPAIR_SETUP_MARGIN := 0.05
+export ROUTE_REPAIR_ROUNDS := 2
 ROUTE_REPAIR_SETTINGS := $(ROUTE_SETTINGS) RC_SLOW_FACTOR RC_FAST_FACTOR ROUTE_REPAIR_SLEW_MARGIN \
-  DELAYED_RESETS RESET_DELAY_CELL
+  ROUTE_REPAIR_SETUP_MARGIN ROUTE_REPAIR_ROUNDS
 
 # LAYOUT STREAM
 export CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds

@@ -63,7 +63,7 @@ $(B)/stamps/5_global_place.sha: $(B)/4_grid.odb FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS)/global_place.tcl $(LOAD_SCRIPTS),$(PLACE_SETTINGS))
 
 $(B)/stamps/6_detail_place.sha: $(B)/5_global_place.odb FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS)/detail_place.tcl $(LOAD_SCRIPTS),$(PLACE_SETTINGS))
+	$(call stamp,$< $(FLOW_SCRIPTS)/detail_place.tcl $(LOAD_SCRIPTS),$(DETAIL_PLACE_SETTINGS))
 
 $(B)/stamps/7_place_report.sha: $(B)/6_detail_place.odb FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS)/place_report.tcl $(FLOW_SCRIPTS)/bands.tcl $(LOAD_SCRIPTS),)
@@ -136,17 +136,30 @@ $(HANDOFF_VIEWS) &: $(B)/stamps/handoff.sha
 	  || { tail -20 $(B)/logs/handoff_fast.log; exit 1; }
 
 # SIGN-OFF
-# The command judges the final database, then the project's own checks run on it. Every
-# check runs even after one fails, and the target fails if any did.
+# The command judges the final database while the project's own checks run beside it, each
+# into its own log. Every check runs even after one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 8
+OWN_CHECKS := \
+  xcheck_rtl:tools/xcheck \
+  xcheck_netlist:tools/xcheck@--netlist@$(B)/final.v \
+  check_floorplan:tools/check_floorplan@$(B)/final.odb \
+  check_scan:tools/check_scan@$(B)/final.odb \
+  scan_shift:tools/scan_shift@$(B)/final.v@$(B)/scan_shift
+
 signoff: final handoff
-	@status=0; \
+	@mkdir -p $(B)/own; rm -f $(B)/own/*; \
+	for check in $(OWN_CHECKS); do \
+	  name=$${check%%:*}; command=$${check#*:}; \
+	  ( $$(echo $$command | tr @ ' ') > $(B)/own/$$name.log 2>&1; echo $$? > $(B)/own/$$name.status ) & \
+	done; \
+	status=0; \
 	signoff run signoff/chdec.toml -j $(SIGNOFF_JOBS) -D flow_build=$(FLOW_BUILD) || status=1; \
-	tools/xcheck || status=1; \
-	tools/xcheck --netlist $(B)/final.v || status=1; \
-	tools/check_floorplan $(B)/final.odb || status=1; \
-	tools/check_scan $(B)/final.odb || status=1; \
-	tools/scan_shift $(B)/final.v $(B)/scan_shift || status=1; \
+	wait; \
+	for check in $(OWN_CHECKS); do \
+	  name=$${check%%:*}; \
+	  echo "== $$name"; tail -5 $(B)/own/$$name.log; \
+	  [ "$$(cat $(B)/own/$$name.status 2>/dev/null)" = 0 ] || { echo "$$name: FAIL"; status=1; }; \
+	done; \
 	exit $$status
 
 flow-settings:

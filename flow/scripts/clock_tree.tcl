@@ -318,6 +318,17 @@ foreach clock {clk reg_clk} {
       $clock $corner [llength $times] $low $mean $high [expr {$high - $low}]]
   }
 }
+set branch_times [dict create]
+foreach pin [register_clock_pins clk] {
+  if {![regexp {^(u_lvu[0-9]+)\.} [get_full_name $pin] -> branch]} {
+    set branch west
+  }
+  dict lappend branch_times $branch [clock_arrival $pin slow]
+}
+dict for {branch times} $branch_times {
+  puts $channel [format "%-8s registers %5d  slow latency min %.3f mean %.3f max %.3f ns" $branch [llength $times] \
+    [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [get_pins [$inst getName]/A_CLK]

@@ -30,9 +30,9 @@ proc slack_summary {} {
 }
 puts "route_repair: before [slack_summary]"
 
-# Each net's pins, with their cells' places and masters, before the repair. A net whose
-# record changes is routed again: the repair adds, moves and resizes cells, removes
-# buffers and swaps pins.
+# Each net's pins, with their cells' places and masters. A net whose record changes in a
+# repair is routed again: the repair adds, moves and resizes cells, removes buffers and
+# swaps pins.
 proc net_record {net} {
   set pins {}
   foreach pin [$net getITerms] {
@@ -44,86 +44,108 @@ proc net_record {net} {
   }
   return [lsort $pins]
 }
-set before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before [$net getName] [net_record $net]
+
+proc net_records {block} {
+  set records [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set records [$net getName] [net_record $net]
+    }
   }
+  return $records
+}
+
+proc changed_nets {block before} {
+  set nets {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $before $name] || [dict get $before $name] ne [net_record $net])} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# The router reads a wire back from the database wrongly where a path holds a point with a
+# wire extension, which it writes at off-grid SRAM and port pins. It then stops on a
+# diagonal segment that the wire does not have (DRT-1010), so those nets are routed again
+# too.
+proc extension_nets {block} {
+  set decoder [odb::dbWireDecoder]
+  set nets {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+proc route_again {block build changed} {
+  set nets [lsort -unique [concat $changed [extension_nets $block]]]
+  puts "route_repair: [destroy_wires $nets] nets to route again, [llength $changed] changed by the repair"
+  filler_placement $::env(FILL_CELLS)
+  connect_supplies
+  detailed_route -output_drc $build/reports/route_repair_drc.rpt -verbose 1
+}
+
+proc worst_setup {} {
+  set path [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0]
+  return [get_property $path slack]
 }
 
 # REPAIR
-# Every port that switches gets a buffer of its own next to its pin.
-remove_fillers
-global_route -start_incremental
-buffer_ports -inputs -outputs
+# Each round repairs on the extracted wires, routes only what it changed, and extracts
+# again. A further round follows while setup is still missed.
+set changed_total 0
+for {set round 0} {$round < $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
+  set before [net_records $block]
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_SLEW_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN)
+  connect_supplies
+  detailed_placement
+  global_route -end_incremental
 
-# SHIFT RESETS
-# In shift the core reset comes straight from its pin, and its removal checks at the
-# synchronizer and at the late-clocked word registers fail by up to 0.43 ns. The flow's
-# mode cannot see them, because it releases the reset through the synchronizer and has no
-# hold check from the pin, so a delay cell follows the port buffer. Assertion is
-# asynchronous and bounded to a core period in func, which the cell does not approach.
-foreach port $::env(DELAYED_RESETS) {
-  set port_net [[$block findBTerm $port] getNet]
-  set buffer ""
-  foreach pin [$port_net getITerms] {
-    set buffer [$pin getInst]
-  }
-  if {$buffer eq "" || [llength [$port_net getITerms]] != 1} {
-    error "route_repair: $port has no port buffer of its own"
-  }
-  set reset_net [[$buffer findITerm X] getNet]
-  set cell [odb::dbInst_create $block [$db findMaster $::env(RESET_DELAY_CELL)] ${port}_delay]
-  set delayed [odb::dbNet_create $block ${port}_delayed]
-  foreach pin [$reset_net getITerms] {
-    if {![$pin isOutputSignal]} {
-      $pin disconnect
-      $pin connect $delayed
-    }
-  }
-  [$cell findITerm A] connect $reset_net
-  [$cell findITerm X] connect $delayed
-  $cell setLocation {*}[$buffer getLocation]
-  $cell setPlacementStatus PLACED
-}
-repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_SLEW_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-connect_supplies
-detailed_placement
-
-set touched [dict create]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $before $name] || [dict get $before $name] ne [net_record $net])} {
-    dict set touched $name $net
+  set changed [changed_nets $block $before]
+  incr changed_total [llength $changed]
+  route_again $block $build $changed
+  extract_corners $build
+  puts "route_repair: round $round [slack_summary]"
+  if {[worst_setup] >= 0} {
+    break
   }
 }
-puts "route_repair: [dict size $touched] nets changed"
-global_route -end_incremental
-
-# Every signal wire is taken out and routed again from its guide. Detailed routing on top
-# of wires read back from the database stopped on jogs at SRAM and port pins (DRT-1010).
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-# DETAILED ROUTE AND FILL
-filler_placement $::env(FILL_CELLS)
-connect_supplies
-detailed_route -output_drc $build/reports/route_repair_drc.rpt -verbose 1
 
 # ANTENNAS
 # Diodes go beside the gates of nets that still break the ratio, in the room that fill
 # leaves once it is taken out, and those nets are routed again.
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  set before [net_records $block]
   remove_fillers
   repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
-  filler_placement $::env(FILL_CELLS)
-  connect_supplies
-  detailed_route -output_drc $build/reports/route_repair_drc.rpt -verbose 1
+  route_again $block $build [changed_nets $block $before]
 }
 sta::redirect_string_begin
 check_antennas -verbose
@@ -138,7 +160,7 @@ save_stage $build/11_route_repair.odb
 extract_corners $build
 set after [slack_summary]
 set channel [open $build/reports/route_repair.txt w]
-puts $channel "route_repair: [dict size $touched] nets changed by the repair"
+puts $channel "route_repair: $changed_total nets changed by the repair"
 puts $channel "route_repair: after $after"
 puts $channel $antennas
 close $channel

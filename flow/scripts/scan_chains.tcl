@@ -45,6 +45,20 @@ foreach inst [$block getInsts] {
     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# A flip-flop without a reset has its reset pin tied off.
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$pin getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # CHAIN ORDER
 # Each domain is cut by height into bands of equal flop count, one chain a band. A chain
 # runs through its band in an even number of strips, west to east and back, so that it
@@ -74,10 +88,18 @@ proc order_chains {flops count strip} {
     set ordered [lsort -integer -index 5 $ordered]
     set ordered [lsort -integer -index 0 $ordered]
 
-    # A chain must not end on the first stage of a synchronizer.
-    if {[regexp {stage1$} [[lindex $ordered end 2] getName]]} {
-      set ordered [concat [lrange $ordered 0 end-2] [list [lindex $ordered end] [lindex $ordered end-1]]]
+    # A chain ends on a flip-flop with a reset, so that its scan output is known once reset
+    # is asserted, and never on the first stage of a synchronizer.
+    for {set last [expr {[llength $ordered] - 1}]} {$last >= 0} {incr last -1} {
+      set inst [lindex $ordered $last 2]
+      if {[has_reset $inst] && ![regexp {stage1$} [$inst getName]]} {
+        break
+      }
     }
+    if {$last < 0} {
+      error "scan_chains: no flip-flop with a reset can end a chain"
+    }
+    set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
     lappend chains $ordered
   }
   return $chains
