@@ -77,11 +77,10 @@ $(B)/stamps/8_clock_tree.sha: $(B)/7_scan_chains.odb FORCE
 $(B)/stamps/9_global_route.sha: $(B)/8_clock_tree.odb FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS)/global_route.tcl $(LOAD_CORNERS),$(ROUTE_SETTINGS))
 
+# The detailed route and its repair share one session, so they share one stamp.
 $(B)/stamps/10_detail_route.sha: $(B)/9_global_route.odb FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS)/detail_route.tcl $(LOAD_CORNERS),$(ROUTE_SETTINGS))
-
-$(B)/stamps/11_route_repair.sha: $(B)/10_detail_route.odb FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS)/route_repair.tcl $(FLOW_SCRIPTS)/extract.tcl $(LOAD_CORNERS),$(ROUTE_REPAIR_SETTINGS))
+	$(call stamp,$< $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/route_repair.tcl $(FLOW_SCRIPTS)/extract.tcl \
+	  $(LOAD_CORNERS),$(ROUTE_REPAIR_SETTINGS))
 
 $(B)/stamps/final.sha: $(B)/11_route_repair.odb FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/extract.tcl $(LOAD_CORNERS),FILL_CELLS RC_SLOW_FACTOR RC_FAST_FACTOR)
@@ -97,6 +96,10 @@ $(B)/synth.v: $(B)/stamps/1_synth.sha
 $(B)/%.odb: $(B)/stamps/%.sha
 	@mkdir -p $(B)/logs
 	$(OPENROAD) $(FLOW_SCRIPTS)/$(subst $(firstword $(subst _, ,$*))_,,$*).tcl > $(B)/logs/$*.log 2>&1 || { tail -20 $(B)/logs/$*.log; exit 1; }
+
+$(B)/10_detail_route.odb $(B)/11_route_repair.odb &: $(B)/stamps/10_detail_route.sha
+	@mkdir -p $(B)/logs
+	$(OPENROAD) $(FLOW_SCRIPTS)/detail_route.tcl > $(B)/logs/10_detail_route.log 2>&1 || { tail -20 $(B)/logs/10_detail_route.log; exit 1; }
 
 $(B)/reports/placed_timing.txt: $(B)/stamps/7_place_report.sha
 	@mkdir -p $(B)/logs

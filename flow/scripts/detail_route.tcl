@@ -1,6 +1,7 @@
 set ::two_corners 1
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/open.tcl
+source $::env(FLOW_SCRIPTS)/extract.tcl
 open_stage $build/9_global_route.odb
 
 set block [ord::get_db_block]
@@ -32,3 +33,4 @@ close $channel
 puts "detail_route: $markers router violations"
 
 save_stage $build/10_detail_route.odb
+source $::env(FLOW_SCRIPTS)/route_repair.tcl

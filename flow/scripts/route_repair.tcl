@@ -1,12 +1,9 @@
-set ::two_corners 1
-set ::clock_tree_built 1
-source $::env(FLOW_SCRIPTS)/open.tcl
-source $::env(FLOW_SCRIPTS)/extract.tcl
-open_stage $build/10_detail_route.odb
-
-set block [ord::get_db_block]
-set db [ord::get_db]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# ROUTE REPAIR
+# This part runs in the session of the detailed route. The router reads a stored route back
+# wrongly, joining path segments across turns at extension points: on the run-07 route that
+# gave diagonal segments (DRT-1010) and over 750,000 false markers. Within the session that
+# made the route it keeps the route in memory, and routes again only the nets whose wires
+# are taken out.
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -66,29 +63,6 @@ proc changed_nets {block before} {
   return $nets
 }
 
-# The router reads a wire back from the database wrongly where a path holds a point with a
-# wire extension, which it writes at off-grid SRAM and port pins. It then stops on a
-# diagonal segment that the wire does not have (DRT-1010), so those nets are routed again
-# too.
-proc extension_nets {block} {
-  set decoder [odb::dbWireDecoder]
-  set nets {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-      continue
-    }
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-        lappend nets $net
-        break
-      }
-    }
-  }
-  return $nets
-}
-
 proc destroy_wires {nets} {
   set count 0
   foreach net $nets {
@@ -101,8 +75,7 @@ proc destroy_wires {nets} {
 }
 
 proc route_again {block build changed} {
-  set nets [lsort -unique [concat $changed [extension_nets $block]]]
-  puts "route_repair: [destroy_wires $nets] nets to route again, [llength $changed] changed by the repair"
+  puts "route_repair: [destroy_wires $changed] nets to route again"
   filler_placement $::env(FILL_CELLS)
   connect_supplies
   detailed_route -output_drc $build/reports/route_repair_drc.rpt -verbose 1
@@ -117,6 +90,7 @@ proc worst_setup {} {
 # Each round repairs on the extracted wires, routes only what it changed, and extracts
 # again. A further round follows while setup is still missed.
 set changed_total 0
+set extracted 1
 for {set round 0} {$round < $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   set before [net_records $block]
   remove_fillers
@@ -146,6 +120,7 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   remove_fillers
   repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
   route_again $block $build [changed_nets $block $before]
+  set extracted 0
 }
 sta::redirect_string_begin
 check_antennas -verbose
@@ -155,13 +130,23 @@ if {$failed} {
   error "route_repair: $message"
 }
 
+set markers 0
+if {[file exists $build/reports/route_repair_drc.rpt]} {
+  set drc [open $build/reports/route_repair_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $drc]]
+  close $drc
+}
+
 save_stage $build/11_route_repair.odb
 
-extract_corners $build
+if {!$extracted} {
+  extract_corners $build
+}
 set after [slack_summary]
 set channel [open $build/reports/route_repair.txt w]
 puts $channel "route_repair: $changed_total nets changed by the repair"
 puts $channel "route_repair: after $after"
+puts $channel "router violations: $markers"
 puts $channel $antennas
 close $channel
 puts "route_repair: after $after"
