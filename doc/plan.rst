@@ -390,7 +390,7 @@ Clocks, resets and modes
 - The window must outlast the port's turnaround. Counted from the edge at which the port's first synchronizer stage takes the acknowledge, the port drops its request two ``reg_clk`` edges later, and the core sees it fall two ``clk`` edges after that. A window of W cycles therefore covers ``reg_clk`` periods up to (W - 2) x 7.518 / 2 ns. 64 cycles cover about 233 ns, while 16 would cover only 53 ns, barely more than the specified 40 ns.
 - The handshake assumes ``reg_clk`` slower than ``clk``. With the port clock faster than the core clock, a write made just after a port reset can be acknowledged by the acknowledge of the transfer that the reset cut.
 - Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz, ``scan_en`` and ``test_mode`` are 1, clock gates are open and the reset synchronizers are bypassed, so resets come from the pins.
-- Full scan. Eight core chains on ``clk`` and one chain on ``reg_clk``, stitched by placement, with no chain ending on a synchronizer's first stage.
+- Full scan. Eight core chains on ``clk`` and one chain on ``reg_clk``, stitched by placement. Each chain ends on a flip-flop with a reset, so that every ``scan_out`` is known once a reset is asserted, and no chain ends on a synchronizer's first stage.
 - Clock gates (``chdec_clock_gate``, the kit's gate with a test enable on ``scan_en``) gate each unit's array and branch metrics, the traceback registers and the configuration registers.
 
 Clock tree

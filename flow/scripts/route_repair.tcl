@@ -81,6 +81,66 @@ proc route_again {block build changed} {
   detailed_route -output_drc $build/reports/route_repair_drc.rpt -verbose 1
 }
 
+# A tree net that reaches far can give its loads a clock edge slower than sign-off allows at
+# clock pins (179 ps against 150 ps at the typical corner on an 800 um net of run 07). Such
+# a net gets a repeater halfway to its far loads, which take their clock from it.
+proc repeat_slow_clock_nets {block} {
+  set master [[ord::get_db] findMaster $::env(CLOCK_REPEATER)]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(CLOCK_REACH) * $dbu}]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set worst 0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $::env(CLOCK_SLEW_LIMIT)} {
+      continue
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach pin [$net getITerms] {
+      lassign [$pin getAvgXY] found x y
+      if {$pin ne $driver && abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend far $pin
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set repeater [odb::dbInst_create $block $master clock_repeater_$count]
+    set repeated [odb::dbNet_create $block clock_repeated_$count]
+    $repeated setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $repeated
+    foreach pin $far {
+      $pin disconnect
+      $pin connect $repeated
+    }
+    $repeater setLocation [expr {($driver_x + $sum_x / [llength $far]) / 2}] [expr {($driver_y + $sum_y / [llength $far]) / 2}]
+    $repeater setPlacementStatus PLACED
+    puts "route_repair: [$net getName] at [format %.3f $worst] ns, [llength $far] far loads behind clock_repeater_$count"
+    incr count
+  }
+  return $count
+}
+
 proc worst_setup {} {
   set path [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0]
   return [get_property $path slack]
@@ -95,6 +155,8 @@ for {set round 0} {$round < $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   set before [net_records $block]
   remove_fillers
   global_route -start_incremental
+  repeat_slow_clock_nets $block
+  connect_supplies
   repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_SLEW_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN)
