@@ -141,6 +141,7 @@ $(HANDOFF_VIEWS) &: $(B)/stamps/handoff.sha
 # SIGN-OFF
 # The command judges the final database while the project's own checks run beside it, each
 # into its own log. Every check runs even after one fails, and the target fails if any did.
+# The command writes the run's figures to runs/signoff.csv, to be committed with the run.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS := \
   xcheck_rtl:tools/xcheck \
@@ -156,7 +157,7 @@ signoff: final handoff
 	  ( $$(echo $$command | tr @ ' ') > $(B)/own/$$name.log 2>&1; echo $$? > $(B)/own/$$name.status ) & \
 	done; \
 	status=0; \
-	signoff run signoff/chdec.toml -j $(SIGNOFF_JOBS) -D flow_build=$(FLOW_BUILD) || status=1; \
+	signoff run signoff/chdec.toml --record -j $(SIGNOFF_JOBS) -D flow_build=$(FLOW_BUILD) || status=1; \
 	wait; \
 	for check in $(OWN_CHECKS); do \
 	  name=$${check%%:*}; \
