@@ -27,7 +27,7 @@ place_report: $(B)/reports/placed_timing.txt
 scan_chains: $(B)/7_scan_chains.odb
 clock_tree: $(B)/8_clock_tree.odb
 global_route: $(B)/9_global_route.odb
-detail_route: $(B)/10_detail_route.odb
+detail_route: $(B)/11_route_repair.odb
 route_repair: $(B)/11_route_repair.odb
 route: route_repair
 final: $(B)/final.gds
@@ -97,7 +97,8 @@ $(B)/%.odb: $(B)/stamps/%.sha
 	@mkdir -p $(B)/logs
 	$(OPENROAD) $(FLOW_SCRIPTS)/$(subst $(firstword $(subst _, ,$*))_,,$*).tcl > $(B)/logs/$*.log 2>&1 || { tail -20 $(B)/logs/$*.log; exit 1; }
 
-$(B)/10_detail_route.odb $(B)/11_route_repair.odb &: $(B)/stamps/10_detail_route.sha
+# 10_detail_route.odb is the session's checkpoint before the repair, kept when the repair fails.
+$(B)/11_route_repair.odb: $(B)/stamps/10_detail_route.sha
 	@mkdir -p $(B)/logs
 	$(OPENROAD) $(FLOW_SCRIPTS)/detail_route.tcl > $(B)/logs/10_detail_route.log 2>&1 || { tail -20 $(B)/logs/10_detail_route.log; exit 1; }
 

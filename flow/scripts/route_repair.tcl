@@ -25,7 +25,8 @@ proc slack_summary {} {
   }
   return [join $text ", "]
 }
-puts "route_repair: before [slack_summary]"
+set extracted_before [slack_summary]
+puts "route_repair: before $extracted_before"
 
 # Each net's pins, with their cells' places and masters. A net whose record changes in a
 # repair is routed again: the repair adds, moves and resizes cells, removes buffers and
@@ -74,16 +75,10 @@ proc destroy_wires {nets} {
   return $count
 }
 
-proc route_again {block build changed} {
-  puts "route_repair: [destroy_wires $changed] nets to route again"
-  filler_placement $::env(FILL_CELLS)
-  connect_supplies
-  detailed_route -output_drc $build/reports/route_repair_drc.rpt -verbose 1
-}
-
-# A tree net that reaches far can give its loads a clock edge slower than sign-off allows at
-# clock pins (179 ps against 150 ps at the typical corner on an 800 um net of run 07). Such
-# a net gets a repeater halfway to its far loads, which take their clock from it.
+# A tree net that reaches far can give the registers on it a clock edge slower than
+# sign-off allows at clock pins (179 ps against 150 ps at the typical corner on an 800 um
+# net of run 07). Such a net gets a repeater halfway to its far loads, which take their
+# clock from it.
 proc repeat_slow_clock_nets {block} {
   set master [[ord::get_db] findMaster $::env(CLOCK_REPEATER)]
   set dbu [$block getDbUnitsPerMicron]
@@ -95,7 +90,9 @@ proc repeat_slow_clock_nets {block} {
     }
     set worst 0
     foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
     }
     if {$worst <= $::env(CLOCK_SLEW_LIMIT)} {
       continue
@@ -141,38 +138,39 @@ proc repeat_slow_clock_nets {block} {
   return $count
 }
 
-proc worst_setup {} {
-  set path [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0]
-  return [get_property $path slack]
+proc route_again {build} {
+  filler_placement $::env(FILL_CELLS)
+  connect_supplies
+  detailed_route -output_drc $build/reports/route_repair_drc.rpt -verbose 1
 }
 
-# REPAIR
-# Each round repairs on the extracted wires, routes only what it changed, and extracts
-# again. A further round follows while setup is still missed.
-set changed_total 0
-set extracted 1
-for {set round 0} {$round < $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
-  set before [net_records $block]
-  remove_fillers
-  global_route -start_incremental
-  repeat_slow_clock_nets $block
-  connect_supplies
-  repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_SLEW_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN)
-  connect_supplies
-  detailed_placement
-  global_route -end_incremental
+# A net whose pins change loses its extracted parasitics, so the repair times it without
+# wires until the route is extracted again. That extraction must come from a new session:
+# a second extraction in one session read the run-07 route 1 ns slower than a new session
+# did (-1.599 against -0.551 ns). The repair therefore makes one round, and the final
+# stage extracts the result.
 
-  set changed [changed_nets $block $before]
-  incr changed_total [llength $changed]
-  route_again $block $build $changed
-  extract_corners $build
-  puts "route_repair: round $round [slack_summary]"
-  if {[worst_setup] >= 0} {
-    break
-  }
-}
+# CLOCK AND TIMING REPAIR
+set before [net_records $block]
+remove_fillers
+global_route -start_incremental
+set repeaters [repeat_slow_clock_nets $block]
+connect_supplies
+repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_SLEW_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN)
+connect_supplies
+detailed_placement
+set repaired [slack_summary]
+
+# Wires of the changed nets come out before the global routes are brought up to date, so
+# that the router takes each of them from its new guide.
+set changed [changed_nets $block $before]
+set repair_changes [llength $changed]
+set removed [destroy_wires $changed]
+puts "route_repair: $repeaters clock repeaters, $repair_changes nets changed, $removed wires taken out"
+global_route -end_incremental
+route_again $build
 
 # ANTENNAS
 # Diodes go beside the gates of nets that still break the ratio, in the room that fill
@@ -181,8 +179,9 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   set before [net_records $block]
   remove_fillers
   repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
-  route_again $block $build [changed_nets $block $before]
-  set extracted 0
+  set changed [changed_nets $block $before]
+  puts "route_repair: antenna round $round, [llength $changed] nets changed, [destroy_wires $changed] wires taken out"
+  route_again $build
 }
 sta::redirect_string_begin
 check_antennas -verbose
@@ -201,14 +200,10 @@ if {[file exists $build/reports/route_repair_drc.rpt]} {
 
 save_stage $build/11_route_repair.odb
 
-if {!$extracted} {
-  extract_corners $build
-}
-set after [slack_summary]
 set channel [open $build/reports/route_repair.txt w]
-puts $channel "route_repair: $changed_total nets changed by the repair"
-puts $channel "route_repair: after $after"
+puts $channel "route_repair: before $extracted_before"
+puts $channel "route_repair: $repeaters clock repeaters, $repair_changes nets changed, $removed wires taken out"
+puts $channel "route_repair: after the repair, changed nets without wires, $repaired"
 puts $channel "router violations: $markers"
 puts $channel $antennas
 close $channel
-puts "route_repair: after $after"

@@ -58,8 +58,8 @@ The project needs the machine's `signoff` command (the sign-off), Yosys with `re
 
 - Test command (what CI runs): `make ci`. It runs the model tests, `tools/xcheck`, `signoff run signoff/chdec.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database and `tools/check_floorplan`.
 - Testbench alone: `tb/run.sh [RUN ...]`.
-- Flow: `make synth`, `floorplan`, `scan`, `grid`, `global_place`, `detail_place`, `place_report`, `scan_chains`, `clock_tree`, `global_route`, `detail_route`, `route_repair`, `final` (GDS), `handoff` and `congestion_map`; databases and reports go to `build/chdec/`.
-- `make signoff` rebuilds what changed up to GDS and the hand-off views, runs `signoff run signoff/chdec.toml`, and then the project's own checks: `tools/xcheck` on RTL and on the final netlist (no control output unknown after reset), `tools/check_floorplan` (utilization, aspect, keep-out, pin sides, macro orientation, grid layers, band density), `tools/check_scan` and `tools/scan_shift` (every chain shifted in simulation on the final netlist).
+- Flow: `make synth`, `floorplan`, `scan`, `grid`, `global_place`, `detail_place`, `place_report`, `scan_chains`, `clock_tree`, `global_route`, `detail_route`, `route_repair`, `final` (GDS), `handoff` and `congestion_map`; databases and reports go to `build/chdec/`. The detailed route and the route repair run in one session, so either target builds both databases.
+- `make signoff` rebuilds what changed up to GDS and the hand-off views, runs `signoff run signoff/chdec.toml --record` (which writes `runs/signoff.csv`), and beside it the project's own checks, each into `build/chdec/own/`: `tools/xcheck` on RTL and on the final netlist (no control output unknown after reset), `tools/check_floorplan` (utilization, aspect, keep-out, pin sides, macro orientation, grid layers, band density), `tools/check_scan` and `tools/scan_shift` (every chain shifted in simulation on the final netlist).
 - Vectors: `cd model && python3 gen_vectors.py`.
 
 Only a `signoff` verdict of SIGNOFF PASS signs the design off.
