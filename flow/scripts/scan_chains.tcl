@@ -113,15 +113,24 @@ set chains [concat \
 # scan_in[i] feeds the first flip-flop's SCD, each Q feeds the next SCD, and the last Q
 # drives scan_out[i] through a buffer that replaces the port's tie cell.
 set buffer_master [$db findMaster $::env(SCAN_OUT_BUFFER)]
+set input_master [$db findMaster $::env(PORT_BUFFER)]
 set report {}
 set index 0
 foreach chain $chains {
+  # The scan inputs had no load when the ports were buffered, so each gets its buffer here.
   set input [$block findBTerm scan_in\[$index\]]
-  set previous [$input getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block scan_in\[$index\]]
-    $input connect $previous
+  set port_net [$input getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block scan_in\[$index\]]
+    $input connect $port_net
   }
+  set input_buffer [odb::dbInst_create $block $input_master scan_in_buffer_$index]
+  set previous [odb::dbNet_create $block scan_in_buffered_$index]
+  [$input_buffer findITerm A] connect $port_net
+  [$input_buffer findITerm X] connect $previous
+  set pin_box [$input getBBox]
+  $input_buffer setLocation [$pin_box xMax] [$pin_box yMin]
+  $input_buffer setPlacementStatus PLACED
   set length 0.0
   set last_x [lindex $chain 0 3]
   set last_y [lindex $chain 0 4]
