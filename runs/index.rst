@@ -99,3 +99,13 @@ Pictures in ``img/`` are the flow's own, scaled by ``tools/picture.py`` (``klayo
      - 0 router markers; deck not run
      - 90,102 routed / 50.0%
      - ``07_one_delay_cell.rst``
+   * - 08
+     - 6478daa through scan stitching, 10ece4a from the clock tree on (clean checkout)
+     - GDS, hand-off views, full sign-off
+     - -0.855
+     - -4.0
+     - met
+     - 0
+     - 0 router markers, 0 in the KLayout deck
+     - 84,743 placed / 49.7%; 90,368 routed / 50.2%
+     - ``08_route_repair_in_session.rst``
