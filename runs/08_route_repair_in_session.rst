@@ -161,7 +161,7 @@ Diagnosis
 ---------
 
 - The route repair met setup only in its own view (+0.020 ns), which timed every net that it changed without wires. A net whose driver is resized or whose pins are swapped loses its extracted parasitics until the next extraction, and the new route put them back. The worst path runs through ``_097573_``, a ``sg13g2_nand3_1`` on the traceback's state-selected read, whose net has 2.56 ns of slew at the slow corner and 2.04 ns of delay. The same cell was on run 07's worst traceback path at 1.54 ns.
-- The repair's slew fix could not buffer some of these nets (``RSZ-0075 makeBufferedNet failed``), so the two pins over the Liberty slew limit are that net's driver and load.
+- The two pins over the Liberty slew limit are that net's driver and load. Why the repair's slew fix left that net is not established: its log has 34 ``RSZ-0075 makeBufferedNet failed`` warnings, but on other drivers (the soft-input path), none on ``_097573_``.
 - Compared with run 07, the misses fell from 1,401 endpoints (TNS -471.9 ns) to 53 (TNS -4.0 ns), and the worst path no longer starts at a port. Hold, the clocks, the antennas and every check outside timing and electrical pass.
 - ``scan_in[8]`` has no buffer, because the ports are buffered at detailed placement and the scan inputs get their load only at scan stitching.
 
