@@ -42,23 +42,17 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Utilization is cells and macros over the core less the keep-out, which is a share of the
-# die, so the die height solves a quadratic in the die aspect and core margin. The margin
-# below and above the core is rounded up to whole rows.
-set utilization $::env(CORE_UTILIZATION)
-set aspect $::env(DIE_ASPECT)
+# The die is frozen at the figures that 48% starting utilization gave at RTL freeze. The
+# margin below and above the core is rounded up to whole rows, and the core keeps whole
+# rows and sites.
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set margin $::env(CORE_MARGIN)
-set share $::env(KEEPOUT_FRACTION)
-set needed [expr {($cell_area + $macro_area) / $utilization}]
-set a [expr {$aspect * (1.0 - $share)}]
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $needed}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set margin_y [expr {ceil($margin / $row_height) * $row_height}]
-set core_height [expr {ceil(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
-set core_width [expr {ceil(($aspect * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin}]
+set core_height [expr {floor(($die_height - 2.0 * $margin_y) / $row_height + 1e-6) * $row_height}]
+set core_width [expr {floor(($die_width - 2.0 * $margin) / $site_width + 1e-6) * $site_width}]
+set keepout_area [expr {$::env(KEEPOUT_FRACTION) * $die_width * $die_height}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height - $keepout_area)}]
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin_y [expr {$die_width - $margin}] [expr {$die_height - $margin_y}]]
@@ -67,8 +61,8 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um" \
-  $cell_area $macro_area $die_width $die_height $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $die_width $die_height $core_width $core_height $utilization]
 
 # TRACKS
 # The cells' pins sit on a 0.48 by 0.42 grid, which the platform's tracks miss.
