@@ -51,7 +51,8 @@ set margin $::env(CORE_MARGIN)
 set margin_y [expr {ceil($margin / $row_height) * $row_height}]
 set core_height [expr {floor(($die_height - 2.0 * $margin_y) / $row_height + 1e-6) * $row_height}]
 set core_width [expr {floor(($die_width - 2.0 * $margin) / $site_width + 1e-6) * $site_width}]
-set keepout_area [expr {$::env(KEEPOUT_FRACTION) * $die_width * $die_height}]
+set share $::env(KEEPOUT_FRACTION)
+set keepout_area [expr {$share * $die_width * $die_height}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height - $keepout_area)}]
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
