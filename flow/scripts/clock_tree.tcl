@@ -267,6 +267,7 @@ read_constraints
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
+hold_data_slew
 repair_design
 connect_supplies
 detailed_placement

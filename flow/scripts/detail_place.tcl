@@ -49,6 +49,7 @@ foreach cell $delay_cells {
 # ELECTRICAL REPAIR
 # Slew, capacitance and the kit's fanout limit of 8, with clocks left ideal for the tree.
 estimate_parasitics -placement
+hold_data_slew
 repair_design
 connect_supplies
 
@@ -59,7 +60,7 @@ detailed_placement
 # Drivers are sized against the placed wires before timing is judged; a register that
 # selects across a unit band otherwise drives hundreds of microns with its smallest size.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 connect_supplies
 detailed_placement
 optimize_mirroring

@@ -21,6 +21,7 @@ global_route -congestion_iterations 50 -congestion_report_file $build/reports/co
 # Slew, capacitance, setup and hold are repaired against the routed wires, and the nets of
 # moved cells are routed again incrementally after each legalization.
 estimate_parasitics -global_routing
+hold_data_slew
 repair_design
 global_route -start_incremental
 detailed_placement

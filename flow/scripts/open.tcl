@@ -41,6 +41,13 @@ proc read_constraints {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# The repairs hold data nets to a slew well inside Liberty's limit (2.5 ns at the slow
+# corner), which alone let a small gate drive a 470 um select net of the traceback. The
+# limit lives in the flow's session only and is not part of the signed-off constraints.
+proc hold_data_slew {} {
+  set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
+}
+
 proc open_stage {odb} {
   read_db $odb
   read_constraints
