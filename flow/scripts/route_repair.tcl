@@ -10,7 +10,12 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 
 # EXTRACTED TIMING
 # Setup, hold, slew and capacitance are repaired once more on the routed wires, at the RC of
-# each corner.
+# each corner. The placement estimates go in first and the extraction overwrites them, so
+# that a net that the repair changes is timed on its estimated wire and not on none, as in
+# run 08 (+0.020 ns in the repair's view, -0.855 ns at sign-off). Estimates from the global
+# routes are not usable here: the resizer stops with RSZ-0074 on nets whose guides no
+# longer reach every pin.
+estimate_parasitics -placement
 extract_corners $build
 proc slack_summary {} {
   set text {}
@@ -144,11 +149,11 @@ proc route_again {build} {
   detailed_route -output_drc $build/reports/route_repair_drc.rpt -verbose 1
 }
 
-# A net whose pins change loses its extracted parasitics, so the repair times it without
-# wires until the route is extracted again. That extraction must come from a new session:
-# a second extraction in one session read the run-07 route 1 ns slower than a new session
-# did (-1.599 against -0.551 ns). The repair therefore makes one round, and the final
-# stage extracts the result.
+# A net whose pins change loses its extracted parasitics and falls back to its placement
+# estimate until the route is extracted again. That extraction must come from a new
+# session: a second extraction in one session read the run-07 route 1 ns slower than a new
+# session did (-1.599 against -0.551 ns). The repair therefore makes one round, and the
+# final stage extracts the result.
 
 # CLOCK AND TIMING REPAIR
 set before [net_records $block]
@@ -204,7 +209,7 @@ save_stage $build/11_route_repair.odb
 set channel [open $build/reports/route_repair.txt w]
 puts $channel "route_repair: before $extracted_before"
 puts $channel "route_repair: $repeaters clock repeaters, $repair_changes nets changed, $removed wires taken out"
-puts $channel "route_repair: after the repair, changed nets without wires, $repaired"
+puts $channel "route_repair: after the repair, changed nets on placement estimates, $repaired"
 puts $channel "router violations: $markers"
 puts $channel $antennas
 close $channel
