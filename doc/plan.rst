@@ -407,6 +407,27 @@ Floorplan
 ---------
 
 Utilization is standard cells plus macros over core less keep-out, 48% at the start, with the core 1.3 times as wide as it is high.
+The outline was frozen at RTL freeze from those two figures and is no longer solved from the synthesized area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Cells at RTL freeze, counted at their scan twins' area, and macros
+     - 1,054,096 and 841,711 um2
+   * - Core less keep-out needed at 48%, and as built
+     - 3,949,598 and 3,949,214 um2
+   * - Die, 1.30:1
+     - 2364.00 x 1818.18 um (4,298,178 um2)
+   * - Core, 10.08 um in from the west and east edges and three rows (11.34 um) from the south and north
+     - 2343.84 x 1795.50 um
+   * - Keep-out, 6% of the die
+     - 507.84 x 510.30 um after snapping to sites and rows
+
+The die height solved a quadratic in the aspect, the core margin and the keep-out share, and the core was rounded to whole rows and sites.
+Port buffers and the placement repairs add about 70,000 um2, so the utilization that results at detailed placement is 49.7 to 49.8% (runs 08 and 09).
+``tools/check_floorplan`` reports it and fails if the die or the core moves from these figures.
 The process-monitor keep-out is a square of 6% of the die area, centred 40% in from the west edge and halfway up, with a placement blockage and Metal1 to Metal4 routing blockages.
 
 .. code-block:: text
@@ -455,6 +476,68 @@ The usable core period at the slow corner is 7.518 - 0.225 = 7.29 ns before 5% d
 Each butterfly gets its code-selected branch metric from a register, so the metric is not the late input of the loop.
 The first placed timing at the slow corner, with scan, clock gates, derates and uncertainty, must lie within 5% of the period.
 
+Setup budget by stage
+~~~~~~~~~~~~~~~~~~~~~
+
+Worst setup slack at the slow corner as each stage left it, in ns (repairs at the tree and the global route with no margin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 06
+     - Run 07
+     - Run 08
+   * - Detailed placement, ideal clocks
+     - +0.015
+     - +0.015
+     - +0.011
+   * - Clock tree, after repair
+     - -0.138
+     - -0.139
+     - -0.039
+   * - Global route, after repair (estimates)
+     - -0.436
+     - -0.357
+     - -0.600
+   * - Detailed route, extracted
+     - -0.941
+     - -0.783
+     - -0.370
+   * - Sign-off
+     - -0.958 (no route repair)
+     - -0.636 (route repair, every net routed again)
+     - -0.855 (route repair, changed nets routed again)
+
+- The tree costs 0.05 to 0.15 ns after its repair. The propagated clocks bring up to 0.6 ns of skew onto single paths, and the repair wins most of it back.
+- The estimates at global route lose another 0.2 to 0.6 ns, and the extraction moved from there by -0.5 ns (runs 06 and 07) to +0.2 ns (run 08).
+- The largest single loss at sign-off was a weak gate on a long net, whose delay depends most on the true wire.
+
+The repairs therefore keep this much setup in hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Margin
+     - Reason
+   * - Detailed placement
+     - 0.4 ns
+     - the tree's cost and part of the estimates' loss at global route
+   * - Clock tree
+     - 0.3 ns
+     - the loss at global route
+   * - Global route
+     - 0.3 ns
+     - the extraction's spread about the estimates
+   * - Route repair
+     - 0.05 ns
+     - its changed nets are routed again after it
+
+- Every flow session also holds data nets to 1.0 ns of slew, against the 2.5 ns that Liberty allows at the slow corner, so no small gate is left on a long net.
+- Detailed routing starts only with no overflow and setup met at global route.
+- A route repair is judged by timing on the changed nets' estimated wires, and in the end by the sign-off's figure.
+
 Late change
 -----------
 
@@ -487,7 +570,7 @@ It generates the vector files in ``tests/cases/`` that the testbench reads.
    * - ``test=regs``
      - the register port at unrelated clock ratios, the list rule and the counters
    * - ``test=core_reset``
-     - core reset alone in mid-traffic, in mid-burst and at swept phases of a register write and read, with an access in the first cycle after it
+     - core reset alone in mid-traffic, in mid-burst and at swept phases of a register write and read, with an access in the first cycle after it, and a second core reset 1 ns ahead of a ``reg_clk`` edge while that access waits for its answer
    * - ``test=reg_reset``
      - register-port reset alone at swept phases of a write and a read, with an access in the first cycle after it
    * - ``test=errors``
@@ -544,15 +627,22 @@ The run ``eco_threshold`` belongs to the ECO revision and sets ACCEPT_THRESHOLD 
 Mutants
 ~~~~~~~
 
-The mutant check of the sign-off draws 30 mutants over all modules and 20 in control logic.
-At commit bc16fa3 the runs above catch 26 and 17 of them (bars 26 and 14).
-Each survivor was traced to the ports, and none changes anything that the specification promises:
+The mutant check of the sign-off draws 30 mutants over all modules and 20 in control logic, against bars of 26 and 14.
+In the run 08 sign-off the runs then in place caught 26 and 17 of them.
+The core-side acknowledge without its reset was one of the survivors, and the core reset run now catches it: a second core reset lands 1 ns ahead of a ``reg_clk`` edge while the first access after a reset waits, so that edge samples an acknowledge that the reset should already have cleared, and ``reg_ack`` rises at the third edge after the reset.
+The same draw, run against the bench at commit 22252ab, gives 26 of 30 and 18 of 20, with no new survivor.
 
-- the port's request held low after the acknowledge, which makes the core repeat an access, and every access repeats harmlessly;
-- the survivor read register and the core-side acknowledge without reset, which are loaded before any use, or leave a cut transfer completed rather than repeated, both of which the interface allows;
-- the survivor SRAM's read enable held on during writes, whose read data is never used;
-- the in-band result register loading one cycle later, 30 or more cycles before its value is used;
-- bit 0 of the array's rounding sum inverted or stuck at 1 in two states; the sum is only compared with 2^S - 1, and that comparison depends on its carry alone, so no value changes.
+We traced the other survivors through the RTL to the ports.
+Five of them change nothing at any port in either mode:
 
-The draw follows each expression's text, so it moved when the array's scaling was restructured: before that the runs caught 28 and 17.
-The margin on the first bar is therefore thin.
+- ``u_lvu1.u_survivor.read_word`` without its reset. It is loaded from the bank outputs at every ``clk`` edge, in reset too, and traceback reads it only while a candidate is traced, which never happens within a cycle of a reset.
+- The read enable of ``u_lvu0.u_survivor.u_bank1`` held on during writes. The macro then passes the written word through to its read data. A unit writes its banks only during add-compare-select and reads them only in traceback, whose first read is issued in the cycle after the last write while steps N-1 to N-3 come from the captured nibbles, so the passed-through word is replaced before the read register is used.
+- Bit 0 of the rounding sum ``(|D| mod 2^S) + less_one + 2^(S-1)`` inverted in one state and stuck at 1 in another (S = 3 and S = 4). The sum is only compared with 2^S - 1. Changing bit 0 moves the sum within its pair 2k, 2k+1, and 2^S - 1 is the top of such a pair, so the round bit, the scaled difference, the candidate order and the penalty stay the same for every input.
+- ``u_rx.frame_inband`` loaded in every cycle except the one after the correlation ends, instead of only in that cycle. It then takes ``ranked_id`` one cycle later, and after a core reset it holds the old ``ranked_id`` rather than 0 until the first correlation. It is read only when the last beat of a frame is accepted, at least 36 cycles after the correlation of that frame's own in-band word has ended, so the value read is the same.
+
+One survivor changes the ports, but only within what the interface allows:
+
+- ``u_regs.port_request`` with its hold input at 0 in the ``port_request && ack_sync`` branch. The port's request then falls one ``reg_clk`` cycle after it rises and is raised again until the acknowledge arrives, and the core carries out the access once for each pulse. The repeats belong to the same transfer, with the same address and data. No read has a side effect, and a repeated COUNTER_CLEAR cannot be told from one later clear. At 25 MHz the acknowledge keeps its timing except in the 64 cycles after a core reset, and at 13.7 ns it comes one or two cycles later. The interface fixes the order of the handshake and 4 to 8 cycles at 25 MHz, so no check from the specification can catch it.
+
+The draw follows each expression's text, so it moved when the array's scaling was restructured and took in the two rounding-sum bits above.
+The first bar is met with no margin.
