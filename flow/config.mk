@@ -94,7 +94,12 @@ export CTS_ROOT_BUFFER := sg13g2_buf_16
 export CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 50
-export CTS_BUFFER_DISTANCE := 100
+# A buf_16 stage costs about 0.11 ns at the slow corner whatever wire it drives up to a few
+# hundred um. With a buffer every 100 um the register tree was 15 to 16 buffers deep, and at
+# 200 um it is 10 to 11, which took the mean register latency on run 08's placement from 3.94
+# to 3.40 ns. At 250 and 300 um the builder drove 16 leaf buffers from the root of a gated
+# tree, over the kit's fanout limit of 8.
+export CTS_BUFFER_DISTANCE := 200
 export SRAM_CLOCK_BUFFER := sg13g2_buf_4
 # The SRAMs' write and memory enables have no setup slack at equal latency, so their clock
 # cannot run ahead of the registers. The data inputs' late hold window is met by running the
