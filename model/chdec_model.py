@@ -226,6 +226,14 @@ class ListResult:
     entries: list
 
 
+def threshold_at(accept_threshold, rank):
+    """None in the base revision, else ACCEPT_THRESHOLD as taken at this candidate's verdict.
+    A sequence gives one value per rank, as a write during the frame can."""
+    if accept_threshold is None or isinstance(accept_threshold, int):
+        return accept_threshold
+    return accept_threshold[rank]
+
+
 def list_decode(code, trellis, decisions, differences, tries, accept_threshold=None):
     candidates = CandidateList()
     best_bits = None
@@ -243,7 +251,8 @@ def list_decode(code, trellis, decisions, differences, tries, accept_threshold=N
             continue
         crc_seen = True
         penalty = candidates.entries[rank].penalty
-        if rank == 0 or accept_threshold is None or penalty <= accept_threshold:
+        limit = threshold_at(accept_threshold, rank)
+        if rank == 0 or limit is None or penalty <= limit:
             return ListResult(best_bits, rank, penalty, bits, True, tried,
                               list(candidates.entries))
 

@@ -1,5 +1,6 @@
 import argparse
 import dataclasses
+import functools
 import os
 import random
 from concurrent.futures import ProcessPoolExecutor
@@ -17,6 +18,7 @@ DEFAULT_OUTPUT = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 REGS_FIRST_RULE = ListRule(max_rank=3, weak_rank=0, conf_min=20)    # LIST_RULE 0x1403
 ECO_THRESHOLD = 1
+ECO_HIGH_THRESHOLDS = (0x40, 0x80)    # bits 6 and 7 alone, above every 6-bit penalty
 
 HARD_LEVEL = {key: levels[0] for key, levels in LEVELS.items()}
 
@@ -296,38 +298,51 @@ class Case:
 
     def __init__(self, name, rule=None, accept_threshold=None):
         self.name = name
-        self.accept_threshold = accept_threshold
-        self.segments = [(rule or ListRule(), [])]
+        self.segments = [(rule or ListRule(), accept_threshold, [])]
+        self.alternative = None        # a second expectation of the same input beats
 
     @property
     def words(self):
-        return [word for _, words in self.segments for word in words]
+        return [word for _, _, words in self.segments for word in words]
 
     def add(self, frame):
-        self.segments[-1][1].extend(frame_words(frame))
+        self.segments[-1][2].extend(frame_words(frame))
 
     def add_words(self, words):
-        self.segments[-1][1].extend(words)
+        self.segments[-1][2].extend(words)
 
     def change_rule(self, rule):
-        self.segments.append((rule, []))
+        self.segments.append((rule, self.segments[-1][1], []))
+
+    def change_threshold(self, accept_threshold):
+        self.segments.append((self.segments[-1][0], accept_threshold, []))
 
     def run(self):
-        decoder = Decoder(accept_threshold=self.accept_threshold)
-        for rule, words in self.segments:
+        decoder = Decoder()
+        for rule, accept_threshold, words in self.segments:
             decoder.rule = rule
+            decoder.accept_threshold = accept_threshold
             decoder.run(words)
         return decoder.bursts
 
     def write(self, folder):
         bursts = self.run()
-        expected = []
-        for burst in bursts:
-            expected += [len(burst.words)] + burst.words
-        for suffix, words in (("in", self.words), ("exp", expected)):
+        files = [("in", self.words), ("exp", expected_words(bursts))]
+        for suffix, words in files:
             lines = [HEADER] + [f"{word:08x}" for word in words]
             (folder / f"{self.name}.{suffix}.memh").write_text("\n".join(lines) + "\n")
+        if self.alternative is not None:
+            assert self.alternative.words == self.words
+            lines = [HEADER] + [f"{word:08x}" for word in expected_words(self.alternative.run())]
+            (folder / f"{self.alternative.name}.exp.memh").write_text("\n".join(lines) + "\n")
         return bursts
+
+
+def expected_words(bursts):
+    words = []
+    for burst in bursts:
+        words += [len(burst.words)] + burst.words
+    return words
 
 
 def case_modes():
@@ -827,9 +842,10 @@ def case_workload():
     return case
 
 
-def case_threshold():
+@functools.lru_cache(maxsize=None)
+def threshold_frames():
+    """Six frames that ECO_THRESHOLD turns bad, four it leaves accepted past rank 0, twenty others."""
     generator = random.Random(808)
-    case = Case("eco_threshold", accept_threshold=ECO_THRESHOLD)
     keys = sorted(CODES)
 
     def accepted_past_rank_zero(frame, above):
@@ -841,13 +857,82 @@ def case_threshold():
     frames += search_frames(generator, 4, lambda frame, speech: accepted_past_rank_zero(frame, False),
                             keys, 0.0, 10)
     frames += search_frames(generator, 20, lambda frame, speech: True, keys, 0.0, 20)
-    for frame in frames:
+    return tuple(frames)
+
+
+def spread_frames():
+    """The frames of threshold_frames with one that ECO_THRESHOLD turns bad in every five, none first."""
+    frames = threshold_frames()
+    turned, others = frames[:6], frames[10:] + frames[6:10]
+    order = []
+    for index, frame in enumerate(turned):
+        order += [others[4 * index], frame] + list(others[4 * index + 1:4 * index + 4])
+    return order
+
+
+def raised_rank(frame):
+    """The base revision's accepted rank if a later candidate also passes, else None."""
+    (base,) = Decoder().run(frame_words(frame))
+    if base.bad or base.penalty <= ECO_THRESHOLD:
+        return None
+    raised = [ECO_THRESHOLD] * (base.rank + 1) + [255] * (7 - base.rank)
+    (burst,) = Decoder(accept_threshold=raised).run(frame_words(frame))
+    return base.rank if not burst.bad and burst.rank > base.rank else None
+
+
+def case_threshold():
+    case = Case("eco_threshold", accept_threshold=ECO_THRESHOLD)
+    for frame in threshold_frames():
         case.add(frame)
     return case
 
 
+def case_threshold_zero():
+    case = Case("eco_zero", accept_threshold=0)
+    for frame in threshold_frames():
+        case.add(frame)
+    return case
+
+
+def case_threshold_write():
+    """ACCEPT_THRESHOLD goes from 255 to ECO_THRESHOLD while the spread frames stream, so each
+    frame may decode with either value: eco_write_before holds the bursts at 255. Then one
+    frame twice, first at 0x40, then with the threshold raised from ECO_THRESHOLD to 0x80
+    between the verdicts of its first and its second passing candidate."""
+    generator = random.Random(909)
+    keys = [key for key in sorted(CODES) if key[0] == FULL]
+    (raised,) = search_frames(generator, 1, lambda frame, speech: raised_rank(frame) is not None,
+                              keys, 0.0, 50)
+    first_rank = raised_rank(raised)
+
+    case = Case("eco_write", accept_threshold=ECO_THRESHOLD)
+    case.alternative = Case("eco_write_before", accept_threshold=255)
+    for target in (case, case.alternative):
+        for frame in spread_frames():
+            target.add(frame)
+        calibration, high = ECO_HIGH_THRESHOLDS
+        target.change_threshold(calibration)
+        target.add(raised)
+        target.change_threshold([ECO_THRESHOLD] * (first_rank + 1) + [high] * (7 - first_rank))
+        target.add(with_channel(raised, 51))
+    return case
+
+
+def case_threshold_resets():
+    """The spread frames at ECO_THRESHOLD across register-port resets, then again at the
+    reset value, which a core reset restores."""
+    case = Case("eco_resets", accept_threshold=ECO_THRESHOLD)
+    for frame in spread_frames():
+        case.add(frame)
+    case.change_threshold(255)
+    for frame in spread_frames():
+        case.add(with_channel(frame, frame.channel + 100))
+    return case
+
+
 CASES = [case_modes, case_noise, case_list, case_inband, case_stalls, case_regs, case_core_reset,
-         case_reg_reset, case_errors, case_latency, case_workload, case_threshold]
+         case_reg_reset, case_errors, case_latency, case_workload, case_threshold, case_threshold_zero,
+         case_threshold_write, case_threshold_resets]
 
 
 def main():
