@@ -5,6 +5,12 @@ This note gives everything that is seen at the ports and registers of ``chdec``.
 A testbench written from it alone must be able to check the block.
 The decoding itself is specified in the plan (``doc/plan.rst``).
 
+The block is delivered in two revisions.
+The base revision accepts the first candidate that passes the CRC.
+The ECO revision adds the register ACCEPT_THRESHOLD and the stricter candidate rule, and is otherwise the same.
+At the reset value of ACCEPT_THRESHOLD (255) the output stream of the ECO revision is that of the base revision, beat for beat and cycle for cycle, because a penalty never exceeds 63.
+Only a read of address 0x02 then tells the two apart.
+
 Ports
 -----
 
@@ -403,10 +409,10 @@ Counters are 16 bits wide, count up and wrap.
      - in-band confidence threshold
    * - 0x02
      - ACCEPT_THRESHOLD
-     - R
-     -
-     - 0
-     - reserved for the stricter candidate rule, reads 0 in the base revision
+     - RW
+     - [7:0]
+     - 255
+     - ECO revision: highest penalty at which a candidate of rank 1 to 7 that passes the CRC is accepted. The base revision reads 0 here and ignores writes.
    * - 0x03
      - STATUS
      - R
@@ -459,6 +465,12 @@ Counters are 16 bits wide, count up and wrap.
 The number of tried candidates of a frame is 1 + min(MAX_RANK, WEAK_RANK) when its confidence is below CONF_MIN, and 1 + MAX_RANK otherwise.
 A unit takes LIST_RULE when the frame is dispatched to it.
 
+In the ECO revision a candidate that passes the CRC is accepted if it has rank 0, or if its penalty, zero-extended to 8 bits, is at most ACCEPT_THRESHOLD.
+Otherwise the search goes on within the number of tried candidates, and a frame with no accepted candidate is bad.
+Such a frame carries the bits of the best path, with crc 1, rank 0 and penalty 0 in its status beat, and counts in BAD_FRAMES.
+The penalties of tried candidates never fall, so at a fixed threshold no candidate is accepted after a passing one has been refused.
+A unit reads ACCEPT_THRESHOLD anew for each candidate, in the last traceback step of that candidate.
+
 Resets
 ------
 
@@ -493,6 +505,8 @@ Requests that meet
      - The read port alternates between them. A unit that has just been dispatched gets its first two words in consecutive cycles. When the two units are dispatched in consecutive cycles, the second waits until the first has had its pair, up to two cycles.
    * - A write to LIST_RULE while frames are being decoded
      - Frames dispatched before ``reg_req`` rose use the old value, frames dispatched after ``reg_ack`` rose use the new one. For frames in between, either value may apply.
+   * - A write to ACCEPT_THRESHOLD while frames are being decoded (ECO revision)
+     - Each candidate is judged with the value held in its last traceback step. A candidate whose last step came before ``reg_req`` rose uses the old value, one whose last step comes after ``reg_ack`` rose uses the new one, and one in between either value. One frame can therefore see both values, and a threshold raised between two passing candidates of a frame accepts the second after refusing the first.
    * - UNIT_ENABLE cleared while the unit decodes
      - The unit finishes its frame and sends its burst. It then takes no new frame.
    * - COUNTER_CLEAR in the cycle of a count
