@@ -403,6 +403,42 @@ Clock tree
 - The SRAM clock cannot run ahead of the registers instead, because the write and memory enables, which come from the traceback's control logic, have no setup slack at equal latency.
 - The scan chains take the word registers of each 20 um span of a strip together, so that most shift paths into a late-clocked register start at another one.
 
+Clock budget
+~~~~~~~~~~~~
+
+``clk`` and the gated trees below it split at the clock port, so no common path is credited, and the 5% derates act on each register's whole latency.
+A launch and a capture at the mean latency L therefore lose about 0.1 L of setup on every path, and the hold side loses the same share of the fast corner's latency.
+Skew comes on top, and at the fast corner every nanosecond of it must be paid for with hold buffers on the short paths between the branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Item, slow corner
+     - Budget
+     - Reason
+   * - ``clk``
+     - mean register latency
+     - 3.8 ns
+     - 0.1 L stays within 5% of the 7.518 ns period
+   * - ``clk``
+     - spread of register latency, word registers aside
+     - 0.9 ns
+     - about 0.45 ns at the fast corner, which the hold repair covered with about 1,300 buffers at the tree in run 09
+   * - ``clk``
+     - word registers, mean above the other registers
+     - 0 to 1.2 ns
+     - designed skew, one delay cell, and the 1.2 ns port skew allowed in ``shift``
+   * - ``reg_clk``
+     - mean register latency and spread
+     - 1.0 ns and 0.1 ns
+     - 43 registers on a few leaves
+
+``tools/check_clocks`` measures these on a database, with placement estimates or with the extracted parasitics of both corners, and fails above the budget.
+On run 08's tree it read 3.896 ns and 0.939 ns by placement estimates and failed.
+The trunk buffers stand 200 um apart (100 um up to run 08), which takes about a third of the stages out of each branch: 0.54 ns less mean latency and 162 fewer hold buffers on run 08's placement.
+Closer spacing of the trunk, a buffer at each clock gate's output and a wider leaf cluster were tried and not adopted (run 09's record gives the figures).
+
 Floorplan
 ---------
 
@@ -546,6 +582,25 @@ A CRC-passing candidate other than rank 0 is then accepted only if its penalty, 
 Rank 0 is accepted whenever it passes the CRC, and the status beat's crc bit is 1 whenever some tried candidate passed, even one that the threshold refused.
 To keep the ECO small, the acceptance of each unit is a register with a kept name in ``lvu_traceback``, and the reserved address lies in a configuration bank whose clock gate opens on any write to the bank.
 
+We deliver two revisions.
+The base revision is the frozen RTL, built as it stands.
+The ECO revision is the base RTL with the patches in ``eco/``, which ``eco/eco.mk`` applies to a copy under the build folder, and its layout is a script on the base revision's routed database.
+The two differ only in the acceptance of each unit and at address 0x02, which reads 0 in the base revision.
+
+The threshold is read by each unit in the last traceback step of every candidate, the step whose CRC verdict is registered in ``accept_q``.
+A write during decoding can therefore give the candidates of one frame different values, and the interface note states which candidates see which value.
+We chose this over a copy taken at dispatch, which would cost eight more flip-flops in each unit.
+The penalties of tried candidates never fall, because every offer is at least as high as the candidate that makes it.
+At a fixed threshold a refused candidate is thus never followed by an accepted one, and a frame refused at its first CRC pass ends bad after all its tries.
+It then takes as long as a frame with no CRC pass, so the latency targets stand.
+With penalties of 6 bits, any threshold from 63 up, the reset value among them, gives exactly the base revision's decoding.
+
+The RTL patch adds the register to the configuration bank of ``u_regs`` and the comparison in front of ``accept_q`` in each traceback, and carries the threshold to the units through a port of ``chdec_lvu``.
+
+- The threshold takes 8 flip-flops (reset 255) on the bank's gated clock.
+- The base netlist has no flip-flops for bits 3 and 7 of the held write data, because nothing in the base revision reads them. The ECO adds both on ``reg_clk``, beside the other hold flip-flops, so it adds 10 flip-flops in all.
+- A Yosys synthesis of the changed modules alone, mapped with ABC to the slow library, gave 53 cells more in ``chdec_regs`` (10 of them flip-flops) and 18 cells for one comparison with its CRC gate, about 90 cells for the two units together.
+
 Verification
 ------------
 
@@ -622,7 +677,29 @@ The register settings of each run are fixed in the testbench and in the generato
    * - every other run
      - the reset value (MAX_RANK 7, WEAK_RANK 0, CONF_MIN 0)
 
-The run ``eco_threshold`` belongs to the ECO revision and sets ACCEPT_THRESHOLD to 1.
+The ECO revision's testbench is the base testbench with the patch in ``eco/``, which expects ACCEPT_THRESHOLD to read back and adds the runs below.
+Every base run also passes on the ECO revision's RTL, the workload run at the reset value with the recorded trace of the base revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ACCEPT_THRESHOLD
+     - What it covers
+   * - ``test=eco_threshold``
+     - 1
+     - reset value, field mask, bank neighbours and random patterns read back, then frames that the threshold turns bad (crc 1, bad 1), frames accepted past rank 0 at penalties 0 and 1, and frames of every code
+   * - ``test=eco_zero``
+     - 0
+     - the same frames, of which only rank 0 and candidates of penalty 0 are accepted
+   * - ``test=eco_write``
+     - 255 to 1 in traffic, then 0x40, then 1 to 0x80 within a frame
+     - a write while frames stream, each frame checked against both values and against the value that its timing allows, then a frame whose second passing candidate is accepted after the first was refused, with the write placed between their verdicts
+   * - ``test=eco_resets``
+     - 1, then the reset value
+     - register-port resets at swept phases of threshold reads and writes while frames decode, each followed by a read, then a core reset in mid-input that restores 255, with the threshold read first after it
+
+``eco_write`` also reads ``tests/cases/eco_write_before.exp.memh``, the bursts of the same input at 255.
 
 Mutants
 ~~~~~~~
