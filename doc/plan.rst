@@ -437,7 +437,7 @@ Skew comes on top, and at the fast corner every nanosecond of it must be paid fo
 ``tools/check_clocks`` measures these on a database, with placement estimates or with the extracted parasitics of both corners, and fails above the budget.
 On run 08's tree it read 3.896 ns and 0.939 ns by placement estimates and failed.
 The trunk buffers stand 200 um apart (100 um up to run 08), which takes about a third of the stages out of each branch: 0.54 ns less mean latency and 162 fewer hold buffers on run 08's placement.
-Closer spacing of the trunk, a buffer at each clock gate's output and a wider leaf cluster were tried and not adopted (run 09's record gives the figures).
+Wider trunk spacing (250 and 300 um), a buffer at each clock gate's output and a wider leaf cluster were tried and not adopted (run 09's record gives the figures).
 
 Floorplan
 ---------
