@@ -149,6 +149,7 @@ OWN_CHECKS := \
   xcheck_netlist:tools/xcheck@--netlist@$(B)/final.v \
   check_floorplan:tools/check_floorplan@$(B)/final.odb \
   check_scan:tools/check_scan@$(B)/final.odb \
+  check_clocks:tools/check_clocks@$(B)/final.odb@$(B)/slow.spef@$(B)/fast.spef \
   scan_shift:tools/scan_shift@$(B)/final.v@$(B)/scan_shift
 
 signoff: final handoff
