@@ -4,7 +4,9 @@ Chlef-CHDEC design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported the faults they could show.
 A second reading of the plan later added three cases (rows 16 to 18).
-Rows 19 and 20 come from the first full pass through the flow and change the floorplan and the clock tree. They have not yet had a review of their own.
+Rows 19 and 20 come from the first full pass through the flow and change the floorplan and the clock tree.
+They were reviewed later, together with the clock budget, the trunk spacing, the setup budget and repair margins, the frozen outline and the ECO revision's threshold, by one reviewer who had only the requirements and the plan (rows 21 to 31).
+That review also worked through a delayed word-register leaf holding other registers, and found that the plan left it open. The clock-tree script moves only the word registers' clock pins behind a delay cell, and ``tools/check_clocks`` now fails on any other sink there.
 Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it.
 
 .. list-table::
@@ -116,3 +118,58 @@ Each row gives the failing case, its severity, the fix now in the plan or the re
      - serious
      - The survivor word registers take their clock through a delay cell and a buffer on leaves of their own, where the SRAM inputs they drive miss hold. Up to three cells (run 06) broke the port-skew limit in ``shift`` (1.6 ns against 1.2 ns), so a leaf takes one at most.
      - runs 05 to 07 (delay cells, hold buffers, hold at both corners, clock checks)
+   * - 21
+     - Run 08's route repair met setup in its own view, which timed the nets it changed without wires, and the sign-off read -0.855 ns against -0.370 ns before the repair. Its 0.05 ns margin cannot cover an estimate error of 0.2 to 0.6 ns.
+     - serious
+     - The changed nets are timed on their placement estimates, and setup is closed before detailed routing with margins from placement on, so that the repair is left mostly with hold. A second extraction in the routing session reads wrongly, so the repair cannot be kept or dropped on an extracted figure there; the final stage extracts in a new session, and the sign-off's figure judges it.
+     - run 09 (extracted before and after the route repair, sign-off)
+   * - 22
+     - Each repair's margin is smaller than the loss it covers. With 0.3 ns left at global route, the extraction shifts of runs 06 and 07 (-0.505 and -0.426 ns) leave -0.205 and -0.126 ns at detailed route.
+     - serious
+     - Data nets are held to 1.0 ns of slew in every flow session, which removes the weak drivers on long nets whose delay depends most on the true wire. Detailed routing starts only with setup met at global route. A larger margin at global route was not adopted, because the repair there already falls short of 0.3 ns (+0.015 ns on run 09's placement with the stock tree).
+     - run 09 (slack at global route, extracted and at sign-off)
+   * - 23
+     - The array loop's estimate (up to 6.5 ns) leaves +0.13 ns after the derates on 3.36 ns of latency, before setup time and skew, and the table still gave a 12-bit add where path metrics are 13 bits.
+     - serious
+     - The table gives the 13-bit add. The placement repair keeps 0.4 ns in hand, and the array's paths met +0.353 ns at placement and +0.061 ns at global route (run 09's placement). No skew limit per register pair was adopted, because the tree builder takes none.
+     - run 09 (placed, global route and sign-off setup)
+   * - 24
+     - The budget bounded only the mean offset of the word registers. A word-register leaf 0.45 ns after the mean with its 0.8 ns delay sits 1.25 ns late, over the 1.2 ns port skew allowed in ``shift``.
+     - serious
+     - ``tools/check_clocks`` holds each word register within 1.2 ns of the mean (run 09's tree: 0.539 to 0.899 ns late).
+     - ``tools/check_clocks`` in ``make signoff``, sign-off clocks in ``shift``
+   * - 25
+     - The delay cell was sized against the fast corner's hold window only. At the slow corner with 5% derates and no common path, a word register at the mean latency still misses SRAM hold by about 0.25 ns.
+     - minor
+     - The plan states the slow-corner case. Hold buffers on the SRAM data nets cover what the delay cell leaves.
+     - sign-off hold at slow (run 08: +0.003 ns)
+   * - 26
+     - With a 20 um span along a bank edge wider than 640 um, at most half of the shift paths into late-clocked word registers start at another late one, so the plan's "most" does not hold.
+     - minor
+     - The plan no longer claims it. Hold buffers cover the shift paths into late registers.
+     - sign-off hold in ``shift``
+   * - 27
+     - A mean latency of 3.8 ns costs 0.380 ns of setup, over the 5% of the period (0.376 ns) that it was meant to keep.
+     - minor
+     - The budget is 3.75 ns.
+     - ``tools/check_clocks``
+   * - 28
+     - The shift port-skew rule did not say whose mean it uses. Against one mean over both clocks, chain 8's ``reg_clk`` registers are 1.16 ns outside it.
+     - minor
+     - The plan states that the rule holds per clock, as the sign-off measures it.
+     - sign-off clocks in ``shift``
+   * - 29
+     - The 200 um strip without rows at the east edge is counted as room for cells. Over the area that has rows, utilization starts at 52.8% and reaches 54.8% at placement.
+     - minor
+     - The specification's definition stays the measure, and the plan gives both figures. The strip carries routing between the bands and stays without rows, because the outline is frozen.
+     - ``tools/check_floorplan``, band densities at placement
+   * - 30
+     - The keep-out is 507.84 x 510.30 um (6.03% of the die), not square, and the core is 1.305:1 where the plan said the core is 1.3:1.
+     - minor
+     - The plan states the tolerances that ``tools/check_floorplan`` applies (one row on the side, 0.12 points on the share) and that the 1.3:1 aspect is the die's.
+     - ``tools/check_floorplan``
+   * - 31
+     - The ECO revision adds 8 flip-flops to ``clk`` chains and 2 to the ``reg_clk`` chain, so the revisions also differ at the scan ports, while the interface said only a read of 0x02 tells them apart.
+     - minor
+     - The interface gives each revision's chain lengths.
+     - the ECO run (``tools/scan_shift`` on its chains)

@@ -9,7 +9,7 @@ The block is delivered in two revisions.
 The base revision accepts the first candidate that passes the CRC.
 The ECO revision adds the register ACCEPT_THRESHOLD and the stricter candidate rule, and is otherwise the same.
 At the reset value of ACCEPT_THRESHOLD (255) the output stream of the ECO revision is that of the base revision, beat for beat and cycle for cycle, because a penalty never exceeds 63.
-Only a read of address 0x02 then tells the two apart.
+In functional mode only a read of address 0x02 then tells the two apart. The ECO revision's ten new flip-flops join the scan chains, so the chains differ in length between the revisions.
 
 Ports
 -----

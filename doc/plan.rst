@@ -397,11 +397,12 @@ Clock tree
 ----------
 
 - The SRAM clock pins are taken off the tree builder's sinks and hung on the register tree afterwards, each through its own buffer on the tree net whose latency lies nearest the mean register latency.
-- The SRAM data inputs hold about 1.0 ns past the clock at the slow corner (0.4 ns at the fast one), against 0.4 ns of clock to output, and the survivor word registers (``u_lvuN.u_acs.word``) drive 512 of them. A leaf of these registers whose SRAM inputs miss hold by more than 30 ps therefore takes its clock through one delay cell (``sg13g2_dlygate4sd3_1``, about 0.7 ns slow and 0.3 ns fast) and a buffer, and hold buffers cover what remains.
-- One cell is the most a leaf can take. In ``shift`` every register lies on a port path and must stay within 1.2 ns (3% of 40 ns) of the mean latency, and the delay cell's own output slew (over 200 ps at the typical corner) is above the 150 ps allowed at clock pins, hence the buffer.
+- The SRAM data inputs hold about 1.0 ns past the clock at the slow corner (0.4 ns at the fast one), against 0.4 ns of clock to output, and the survivor word registers (``u_lvuN.u_acs.word``) drive 512 of them. A leaf of these registers whose SRAM inputs miss hold by more than 30 ps therefore takes its clock through one delay cell (``sg13g2_dlygate4sd3_1``, about 0.7 ns slow and 0.3 ns fast) and a buffer, and hold buffers cover what remains. Only the word registers' clock pins move behind the cell; other registers of the leaf stay on it.
+- Hold binds at the slow corner too. With the 5% derates on the whole latency, a word register at the mean latency still misses SRAM hold there by about 0.25 ns after its delay cell, and the hold buffers on the SRAM data nets take that up.
+- One cell is the most a leaf can take. In ``shift`` every register lies on a port path and must stay within 1.2 ns (3% of 40 ns) of its own clock's mean latency, and the delay cell's own output slew (over 200 ps at the typical corner) is above the 150 ps allowed at clock pins, hence the buffer.
 - The paths into the word registers (the array's compare) gain the delay, and the word registers drive only the SRAMs, whose data inputs have a setup time of about -0.9 ns, and the traceback's first nibbles. Short paths into the word registers need hold buffers instead.
 - The SRAM clock cannot run ahead of the registers instead, because the write and memory enables, which come from the traceback's control logic, have no setup slack at equal latency.
-- The scan chains take the word registers of each 20 um span of a strip together, so that most shift paths into a late-clocked register start at another one.
+- The scan chains take the word registers of each 20 um span of a strip together, so that part of the shift paths into a late-clocked register start at another one. Hold buffers cover the rest.
 
 Clock budget
 ~~~~~~~~~~~~
@@ -419,15 +420,15 @@ Skew comes on top, and at the fast corner every nanosecond of it must be paid fo
      - Reason
    * - ``clk``
      - mean register latency
-     - 3.8 ns
+     - 3.75 ns
      - 0.1 L stays within 5% of the 7.518 ns period
    * - ``clk``
      - spread of register latency, word registers aside
      - 0.9 ns
      - about 0.45 ns at the fast corner, which the hold repair covered with about 1,300 buffers at the tree in run 09
    * - ``clk``
-     - word registers, mean above the other registers
-     - 0 to 1.2 ns
+     - each word register against the other registers' mean
+     - within 1.2 ns
      - designed skew, one delay cell, and the 1.2 ns port skew allowed in ``shift``
    * - ``reg_clk``
      - mean register latency and spread
@@ -442,7 +443,7 @@ Wider trunk spacing (250 and 300 um), a buffer at each clock gate's output and a
 Floorplan
 ---------
 
-Utilization is standard cells plus macros over core less keep-out, 48% at the start, with the core 1.3 times as wide as it is high.
+Utilization is standard cells plus macros over core less keep-out, 48% at the start, with the die 1.3 times as wide as it is high.
 The outline was frozen at RTL freeze from those two figures and is no longer solved from the synthesized area:
 
 .. list-table::
@@ -463,6 +464,8 @@ The outline was frozen at RTL freeze from those two figures and is no longer sol
 
 The die height solved a quadratic in the aspect, the core margin and the keep-out share, and the core was rounded to whole rows and sites.
 Port buffers and the placement repairs add about 70,000 um2, so the utilization that results at detailed placement is 49.7 to 49.8% (runs 08 and 09).
+Over the area that has rows, without the 200 um strip at the east edge, the same cells come to 52.8% at the start and 54.8% at placement.
+``tools/check_floorplan`` holds the keep-out square within one row (3.78 um) and its share within 0.12 points of 6%.
 ``tools/check_floorplan`` reports it and fails if the die or the core moves from these figures.
 The process-monitor keep-out is a square of 6% of the die area, centred 40% in from the west edge and halfway up, with a placement blockage and Metal1 to Metal4 routing blockages.
 
@@ -500,7 +503,7 @@ The usable core period at the slow corner is 7.518 - 0.225 = 7.29 ns before 5% d
 
    * - Path
      - Estimate
-   * - Array loop: metric register, shuffle wire across the band, 12-bit add, modulo compare, select
+   * - Array loop: metric register, shuffle wire across the band, 13-bit add, modulo compare, select
      - 5.3 to 6.5 ns
    * - Traceback loop: registered SRAM data, 64:1 select by state, next state
      - 2.5 ns
