@@ -38,6 +38,16 @@ connect_supplies
 # Diodes go in before fill, while the rows still have room for them.
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 connect_supplies
+
+# LAST SETUP REPAIR
+# Hold buffers, legalization and the diodes took 0.07 to 0.14 ns back after the setup
+# repair (run 09's placement), so setup is repaired once more on the final global routes.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_setup.rpt
+connect_supplies
 sta::redirect_string_begin
 set failed [catch {check_placement -verbose} message]
 set placement [sta::redirect_string_end]
