@@ -284,7 +284,7 @@ proc count_prefix {block prefix} {
 }
 set holds_before [count_prefix $block hold]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 set hold_buffers [expr {[count_prefix $block hold] - $holds_before}]
 connect_supplies
 detailed_placement

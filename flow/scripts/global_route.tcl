@@ -28,7 +28,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Hold buffers keep out of the setup margin. Without it a delay cell went onto a BMU
+# metric register's output for one scan input, 0.77 ns in front of its array loads.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_hold.rpt

@@ -163,7 +163,7 @@ set repeaters [repeat_slow_clock_nets $block]
 connect_supplies
 hold_data_slew
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_SLEW_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN)
 connect_supplies
 detailed_placement
