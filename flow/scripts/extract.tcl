@@ -5,7 +5,8 @@ proc extract_corners {directory} {
   set factor $::env(RC_SLOW_FACTOR)
   adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
   write_spef $directory/slow.spef
-  set factor [expr {$::env(RC_FAST_FACTOR) / $::env(RC_SLOW_FACTOR)}]
+  # Each adjust_rc scales the extraction itself, not the last adjustment.
+  set factor $::env(RC_FAST_FACTOR)
   adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
   write_spef $directory/fast.spef
   read_spef -corner slow $directory/slow.spef
