@@ -5,6 +5,7 @@ export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 # The SRAM views come from the kit. The platform's copy of the single-port Liberty gives
 # its read data a maximum capacitance of 6.4e-14 pF, which stops the resizer.
@@ -15,6 +16,7 @@ export SURVIVOR_SRAM INPUT_SRAM
 export MACRO_LEFS := $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
 export MACRO_SLOW_LIBS := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export MACRO_FAST_LIBS := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export MACRO_TYP_LIBS := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
 # SIMULATION MODELS
 # The SRAM models need FUNCTIONAL. Verilator needs -Wno-fatal with these files, because the

@@ -117,25 +117,35 @@ $(B)/final.gds: $(B)/stamps/gds.sha
 	  > $(B)/logs/gds.log 2>&1 || { tail -20 $(B)/logs/gds.log; exit 1; }
 
 # HAND-OFF VIEWS
-# The functional session writes the abstract, netlist, parasitics and its constraints, and
-# the shift session its constraints only. Each corner's timing model is written in a session
-# of its own, from the functional constraints and that corner's parasitics.
-HANDOFF_VIEWS := $(addprefix $(B)/handoff/$(DESIGN_TOP),.lef .v _slow.spef _fast.spef _func.sdc _shift.sdc _slow.lib _fast.lib)
+# The views are written from a revision's final database and layout as they stand, whichever
+# flow built them: the base flow here, the ECO in its own build folder. The stamp takes their
+# content, so make handoff never builds them, and a missing one stops it.
+# The functional session writes the abstract, both netlists, the parasitics of every corner
+# and its constraints, and the shift session its constraints only. Each corner's timing model
+# is written in a session of its own, from the functional constraints and that corner's parasitics.
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_SOURCES := $(B)/final.odb $(B)/final.gds
+HANDOFF_VIEWS := $(addprefix $(B)/handoff/$(DESIGN_TOP),.gds .lef .v _pg.v _func.sdc _shift.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib))
 
 handoff: $(HANDOFF_VIEWS)
 
-$(B)/stamps/handoff.sha: $(B)/final.odb FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS)/handoff.tcl $(FLOW_SCRIPTS)/handoff_timing.tcl $(LOAD_CORNERS) \
-	  $(PLATFORM_DIR)/IHP_rcx_patterns.rules,FILL_CELLS)
+$(B)/stamps/handoff.sha: FORCE
+	@for source in $(HANDOFF_SOURCES); do test -f $$source || { echo "handoff: no $$source"; exit 1; }; done
+	$(call stamp,$(HANDOFF_SOURCES) $(FLOW_SCRIPTS)/handoff.tcl $(FLOW_SCRIPTS)/handoff_timing.tcl $(LOAD_CORNERS) \
+	  $(TYP_LIB) $(MACRO_TYP_LIBS) $(PLATFORM_DIR)/IHP_rcx_patterns.rules,FILL_CELLS KEEPOUT_LAYERS RC_SLOW_FACTOR RC_FAST_FACTOR)
 
 $(HANDOFF_VIEWS) &: $(B)/stamps/handoff.sha
-	@mkdir -p $(B)/logs
+	@mkdir -p $(B)/logs $(B)/handoff
+	cp $(B)/final.gds $(B)/handoff/$(DESIGN_TOP).gds
 	SIGNOFF_MODE=func $(OPENROAD) $(FLOW_SCRIPTS)/handoff.tcl > $(B)/logs/handoff_func.log 2>&1 \
 	  || { tail -20 $(B)/logs/handoff_func.log; exit 1; }
 	SIGNOFF_MODE=shift $(OPENROAD) $(FLOW_SCRIPTS)/handoff.tcl > $(B)/logs/handoff_shift.log 2>&1 \
 	  || { tail -20 $(B)/logs/handoff_shift.log; exit 1; }
 	HANDOFF_CORNER=slow $(OPENROAD) $(FLOW_SCRIPTS)/handoff_timing.tcl > $(B)/logs/handoff_slow.log 2>&1 \
 	  || { tail -20 $(B)/logs/handoff_slow.log; exit 1; }
+	HANDOFF_CORNER=typ $(OPENROAD) $(FLOW_SCRIPTS)/handoff_timing.tcl > $(B)/logs/handoff_typ.log 2>&1 \
+	  || { tail -20 $(B)/logs/handoff_typ.log; exit 1; }
 	HANDOFF_CORNER=fast $(OPENROAD) $(FLOW_SCRIPTS)/handoff_timing.tcl > $(B)/logs/handoff_fast.log 2>&1 \
 	  || { tail -20 $(B)/logs/handoff_fast.log; exit 1; }
 
@@ -151,7 +161,8 @@ OWN_CHECKS := \
   check_scan:tools/check_scan@$(B)/final.odb \
   scan_shift:tools/scan_shift@$(B)/final.v@$(B)/scan_shift
 
-signoff: final handoff
+# The hand-off views read the final database, so they wait for it under make -j.
+signoff: final .WAIT handoff
 	@mkdir -p $(B)/own; rm -f $(B)/own/*; \
 	for check in $(OWN_CHECKS); do \
 	  name=$${check%%:*}; command=$${check#*:}; \

@@ -10,6 +10,9 @@ switch $corner {
   slow {
     set libraries [concat $::env(SLOW_LIB) $::env(MACRO_SLOW_LIBS)]
   }
+  typ {
+    set libraries [concat $::env(TYP_LIB) $::env(MACRO_TYP_LIBS)]
+  }
   fast {
     set libraries [concat $::env(FAST_LIB) $::env(MACRO_FAST_LIBS)]
   }
@@ -23,7 +26,17 @@ foreach library $libraries {
 
 read_db $build/final.odb
 read_spef $handoff/chdec_$corner.spef
+
+# Drivers without loads stay unannotated, as in the flow's extraction. More than 2% of
+# the instances means that the parasitics were not read, and the model would be optimistic.
+sta::redirect_string_begin
 report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+set limit [expr {0.02 * [llength [[ord::get_db_block] getInsts]]}]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing] || $missing > $limit} {
+  error "handoff_timing: chdec_$corner.spef leaves drivers unannotated"
+}
 
 # CONSTRAINTS
 # The functional hand-off constraints are read without the driving cells of the clock
@@ -38,4 +51,25 @@ if {[regsub -all -line {^set_driving_cell .*\[get_ports \{(clk|reg_clk)\}\]$} $c
 eval $constraints
 
 # TIMING MODEL
-write_timing_model -library_name chdec_$corner -cell_name chdec $handoff/chdec_$corner.lib
+set model $handoff/chdec_$corner.lib
+write_timing_model -library_name chdec_$corner -cell_name chdec $model
+
+# SUPPLY PINS
+# write_timing_model lists VDD and VSS as signal inputs. They are rewritten as supply pins at
+# the corner's voltage, so that the chip's tools do not take them for unconstrained inputs.
+set channel [open $model]
+set text [read $channel]
+close $channel
+if {![regsub {\n  nom_voltage *: ([0-9.]+);\n} $text "&  voltage_map (VDD, \\1);\n  voltage_map (VSS, 0.0);\n" text]} {
+  error "handoff_timing: chdec_$corner.lib has no nominal voltage"
+}
+foreach {supply type} {VDD primary_power VSS primary_ground} {
+  set signal "\n    pin(\"$supply\") {\n      direction : input;\n      capacitance : 0.0000;\n    }"
+  if {[string first $signal $text] < 0} {
+    error "handoff_timing: chdec_$corner.lib has no signal pin $supply"
+  }
+  set text [string map [list $signal "\n    pg_pin(\"$supply\") {\n      pg_type : $type;\n      voltage_name : $supply;\n    }"] $text]
+}
+set channel [open $model w]
+puts -nonewline $channel $text
+close $channel
