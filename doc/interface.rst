@@ -349,10 +349,70 @@ The register port runs on ``reg_clk`` and reaches the core through a four-phase 
 3. The master drops ``reg_req``. The block then drops ``reg_ack``.
 4. The master may raise ``reg_req`` again in the first cycle in which it sees ``reg_ack`` low.
 
-At 25 MHz against 133 MHz an access takes 4 to 8 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, more in the 64 ``clk`` cycles after a core reset.
-A master must rely only on the order of the four steps, which is all the testbench checks.
 A read returns a value that the register held at some time between ``reg_req`` rising and ``reg_ack`` rising.
 A write takes effect in the core before ``reg_ack`` rises.
+The time that the steps take is specified below, and the testbench checks it on every transfer.
+
+Access time
+~~~~~~~~~~~
+
+The request and the acknowledge each cross through a two-stage synchronizer.
+The port raises its request and holds the address and write data at the edge that takes ``reg_req``.
+The core's synchronizer takes the request at the first ``clk`` edge after that and passes it on at the second.
+At the third the core carries out the access, holds the read data and raises its acknowledge.
+The acknowledge comes back the same way, and the port raises ``reg_ack`` and loads ``reg_rdata`` at the third ``reg_clk`` edge after the core's acknowledge.
+The first edge in each domain comes up to one period after the change, so each way takes more than two and at most three periods of the clock that receives it.
+The release passes the same stages with the request and the acknowledge falling.
+
+With Tc the ``clk`` period and Tr the ``reg_clk`` period, the times between ``reg_clk`` edges are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - From the edge that
+     - To the edge that
+     - Time
+   * - Access
+     - takes the request
+     - raises ``reg_ack``
+     - more than 2 Tc + 2 Tr, at most 3 Tc + 3 Tr
+   * - Release
+     - raised ``reg_ack``
+     - drops ``reg_ack``
+     - more than 2 Tc + 2 Tr, at most 3 Tc + 3 Tr, or up to the edge that samples ``reg_req`` low if that comes later
+
+The port takes a request at the first edge that samples ``reg_req`` high while ``reg_ack`` is low.
+After a register-port reset this is the third edge after ``reg_rst_n`` rises at the earliest.
+The core has then dropped the acknowledge of a transfer that the reset cut, provided that the ``reg_clk`` period is at least 1.5 ``clk`` periods.
+A master sees each change of ``reg_ack`` at the edge after the one that makes it.
+
+The limits take every flip-flop as sampling at its clock edge, as the RTL does.
+In silicon the clock-to-output, setup and hold times of the flip-flops on the crossing widen each limit by a fraction of a nanosecond, which can move it by one edge only where it lies that close to a ``reg_clk`` edge.
+
+At 25 MHz against 133 MHz a single edge, the third after the request is taken, lies between the two limits of the access, and each limit is more than 15 ns from an edge.
+``reg_ack`` therefore rises at the third edge, and a master sees it at the fourth.
+With a master that answers each change at once, the next request is taken eight edges after the first.
+
+After a core reset
+~~~~~~~~~~~~~~~~~~
+
+The 64 ``clk`` cycles in which the core ignores the request after its reset add to an access that meets them.
+With t the edge that takes the request and t_rst the time at which ``rst_n`` rose, ``reg_ack`` then rises at an edge after the first and no later than the second of these times:
+
+.. code-block:: text
+
+    max(t + 2 Tc, t_rst + 66 Tc) + 2 Tr
+    max(t + 3 Tc, t_rst + 67 Tc) + 3 Tr
+
+The 66 ``clk`` edges are the two of the reset synchronizer and the 64 ignored cycles, and the acknowledge is registered at the next.
+Away from a core reset the first terms are the later ones, and these are the access limits in the table.
+
+Once a core reset asserts, ``reg_ack`` can still rise at the first two ``reg_clk`` edges after it, from an acknowledge that was already in the port's synchronizer.
+It rises at no later edge before the first of the times above.
+A core reset that asserts after the request was taken can therefore let an acknowledge through before the first time, or clear it on its way, and the core then carries out the request after the reset.
+Only the second time holds in that case, with t_rst the last time that ``rst_n`` rose.
+A core reset during the release can only shorten it.
 
 Registers
 ---------
