@@ -626,7 +626,7 @@ It generates the vector files in ``tests/cases/`` that the testbench reads.
    * - ``test=stalls``
      - back-pressure on both streams
    * - ``test=regs``
-     - the register port at unrelated clock ratios, the list rule and the counters
+     - the register port at port clocks of 9.1, 13.7, 17.9, 37.3, 61.7 and 91 ns, the list rule and the counters, with every transfer held to the access and release time
    * - ``test=core_reset``
      - core reset alone in mid-traffic, in mid-burst and at swept phases of a register write and read, with an access in the first cycle after it, and a second core reset 1 ns ahead of a ``reg_clk`` edge while that access waits for its answer
    * - ``test=reg_reset``
@@ -720,9 +720,7 @@ Five of them change nothing at any port in either mode:
 - Bit 0 of the rounding sum ``(|D| mod 2^S) + less_one + 2^(S-1)`` inverted in one state and stuck at 1 in another (S = 3 and S = 4). The sum is only compared with 2^S - 1. Changing bit 0 moves the sum within its pair 2k, 2k+1, and 2^S - 1 is the top of such a pair, so the round bit, the scaled difference, the candidate order and the penalty stay the same for every input.
 - ``u_rx.frame_inband`` loaded in every cycle except the one after the correlation ends, instead of only in that cycle. It then takes ``ranked_id`` one cycle later, and after a core reset it holds the old ``ranked_id`` rather than 0 until the first correlation. It is read only when the last beat of a frame is accepted, at least 36 cycles after the correlation of that frame's own in-band word has ended, so the value read is the same.
 
-One survivor changes the ports, but only within what the interface allows:
-
-- ``u_regs.port_request`` with its hold input at 0 in the ``port_request && ack_sync`` branch. The port's request then falls one ``reg_clk`` cycle after it rises and is raised again until the acknowledge arrives, and the core carries out the access once for each pulse. The repeats belong to the same transfer, with the same address and data. No read has a side effect, and a repeated COUNTER_CLEAR cannot be told from one later clear. At 25 MHz the acknowledge keeps its timing except in the 64 cycles after a core reset, and at 13.7 ns it comes one or two cycles later. The interface fixes the order of the handshake and 4 to 8 cycles at 25 MHz, so no check from the specification can catch it.
+``u_regs.port_request`` with its hold input at 0 in the ``port_request && ack_sync`` branch also survived. The port's request then falls one ``reg_clk`` cycle after it rises and is raised again until the acknowledge arrives, so the core repeats the access within the transfer and ``reg_ack`` comes late. The interface now gives the register port's access and release time as a function of both clock periods, and the testbench holds every transfer to it. ``test=regs`` catches the mutant at a 13.7 ns port clock (``reg_ack`` six edges after the take, against at most four), and the sign-off's rerun at commit c3374b9 gives 27 of 30 and 18 of 20.
 
 The draw follows each expression's text, so it moved when the array's scaling was restructured and took in the two rounding-sum bits above.
 The first bar is met with no margin.
