@@ -85,7 +85,6 @@ proc destroy_wires {nets} {
 # net of run 07). Such a net gets a repeater halfway to its far loads, which take their
 # clock from it.
 proc repeat_slow_clock_nets {block} {
-  set master [[ord::get_db] findMaster $::env(CLOCK_REPEATER)]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {$::env(CLOCK_REACH) * $dbu}]
   set count 0
@@ -126,17 +125,21 @@ proc repeat_slow_clock_nets {block} {
     if {![llength $far]} {
       continue
     }
-    set repeater [odb::dbInst_create $block $master clock_repeater_$count]
-    set repeated [odb::dbNet_create $block clock_repeated_$count]
-    $repeated setSigType CLOCK
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm X] connect $repeated
+    # insert_buffer keeps the timer's parasitics in step. Cells and nets made through the
+    # database here stopped the next repair with EST-0104 once estimates had been loaded.
+    set loads {}
     foreach pin $far {
-      $pin disconnect
-      $pin connect $repeated
+      lappend loads [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
     }
-    $repeater setLocation [expr {($driver_x + $sum_x / [llength $far]) / 2}] [expr {($driver_y + $sum_y / [llength $far]) / 2}]
-    $repeater setPlacementStatus PLACED
+    set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $::env(CLOCK_REPEATER) -net [get_nets [$net getName]] -load_pins $loads \
+      -location [list $x $y] -buffer_name clock_repeater_$count -net_name clock_repeated_$count
+    foreach repeated [$block getNets] {
+      if {[string match clock_repeated_$count* [$repeated getName]]} {
+        $repeated setSigType CLOCK
+      }
+    }
     puts "route_repair: [$net getName] at [format %.3f $worst] ns, [llength $far] far loads behind clock_repeater_$count"
     incr count
   }
