@@ -14,7 +14,9 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 # that a net that the repair changes is timed on its estimated wire and not on none, as in
 # run 08 (+0.020 ns in the repair's view, -0.855 ns at sign-off). Estimates from the global
 # routes are not usable here: the resizer stops with RSZ-0074 on nets whose guides no
-# longer reach every pin.
+# longer reach every pin. The fill comes out first, because removing cells after the
+# estimates stops the next repair with EST-0104 (inconsistent parasitics state).
+remove_fillers
 estimate_parasitics -placement
 extract_corners $build
 proc slack_summary {} {
@@ -125,8 +127,7 @@ proc repeat_slow_clock_nets {block} {
     if {![llength $far]} {
       continue
     }
-    # insert_buffer keeps the timer's parasitics in step. Cells and nets made through the
-    # database here stopped the next repair with EST-0104 once estimates had been loaded.
+    # insert_buffer keeps the timer's parasitics in step with the new cell and net.
     set loads {}
     foreach pin $far {
       lappend loads [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
@@ -160,7 +161,6 @@ proc route_again {build} {
 
 # CLOCK AND TIMING REPAIR
 set before [net_records $block]
-remove_fillers
 global_route -start_incremental
 set repeaters [repeat_slow_clock_nets $block]
 connect_supplies
