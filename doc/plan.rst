@@ -527,29 +527,35 @@ Worst setup slack at the slow corner as each stage left it, in ns (repairs at th
      - Run 06
      - Run 07
      - Run 08
+     - Run 09 (margins)
    * - Detailed placement, ideal clocks
      - +0.015
      - +0.015
      - +0.011
+     - +0.353
    * - Clock tree, after repair
      - -0.138
      - -0.139
      - -0.039
+     - -0.013 (on run 08's placement)
    * - Global route, after repair (estimates)
      - -0.436
      - -0.357
      - -0.600
+     - +0.180
    * - Detailed route, extracted
      - -0.941
      - -0.783
      - -0.370
+     - -0.165
    * - Sign-off
      - -0.958 (no route repair)
      - -0.636 (route repair, every net routed again)
      - -0.855 (route repair, changed nets routed again)
+     - +0.210 (route repair on placement estimates)
 
 - The tree costs 0.05 to 0.15 ns after its repair. The propagated clocks bring up to 0.6 ns of skew onto single paths, and the repair wins most of it back.
-- The estimates at global route lose another 0.2 to 0.6 ns, and the extraction moved from there by -0.5 ns (runs 06 and 07) to +0.2 ns (run 08).
+- The estimates at global route lose another 0.2 to 0.6 ns, and the extraction moved from there by -0.5 ns (runs 06 and 07), +0.2 ns (run 08) and -0.35 ns (run 09).
 - The largest single loss at sign-off was a weak gate on a long net, whose delay depends most on the true wire.
 
 The repairs therefore keep this much setup in hand:

@@ -109,3 +109,13 @@ Pictures in ``img/`` are the flow's own, scaled by ``tools/picture.py`` (``klayo
      - 0 router markers, 0 in the KLayout deck
      - 84,743 placed / 49.7%; 90,368 routed / 50.2%
      - ``08_route_repair_in_session.rst``
+   * - 09
+     - 5b51b1c to 6908003 through scan stitching, 94a4125 tree and global route, 2229bf2 routing with the route repair of c69c836 (clean checkout)
+     - GDS, hand-off views, full sign-off (KLayout deck, LVS, power, IR drop and mutants not yet read)
+     - +0.210
+     - 0
+     - -0.019 fast (2 endpoints)
+     - 0
+     - 0 router markers; deck not yet read
+     - 84,865 placed / 49.8%
+     - ``09_margins_and_trunk.rst``
