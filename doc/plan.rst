@@ -578,8 +578,12 @@ The repairs therefore keep this much setup in hand:
    * - Route repair
      - 0.05 ns
      - its changed nets are routed again after it
+   * - Route repair, hold at the fast corner
+     - 0.12 ns
+     - run 09's SRAM data inputs lost 0.061 ns from the repair's view to the final extraction, and the sign-off read 9 ps less again
 
 - Every flow session also holds data nets to 1.0 ns of slew, against the 2.5 ns that Liberty allows at the slow corner, so no small gate is left on a long net.
+- The route repair holds slew and capacitance 15% inside their limits, once before its timing repairs and once after them, since the delay cells and buffers that those add drive SRAM inputs whose own slew limit is 0.595 ns.
 - Detailed routing starts only with no overflow and setup met at global route.
 - A route repair is judged by timing on the changed nets' estimated wires, and in the end by the sign-off's figure.
 

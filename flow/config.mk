@@ -146,13 +146,17 @@ export RC_SLOW_FACTOR := 1.11
 export RC_FAST_FACTOR := 0.89
 export ROUTE_REPAIR_SLEW_MARGIN := 15
 export ROUTE_REPAIR_SETUP_MARGIN := 0.05
+# Hold at the fast corner fell by 0.061 ns from the route repair's own view to the final
+# extraction in run 09 (+0.051 to -0.010 ns on the SRAM data inputs), and the sign-off read
+# another 9 ps less, so the repair on routed wires keeps 0.12 ns of hold in hand.
+export ROUTE_REPAIR_HOLD_MARGIN := 0.12
 # Sign-off allows 150 ps at clock pins at the typical corner, which was about 1.3 times
 # faster than the slow corner on the worst tree net of run 07 (179 against 233 ps).
 export CLOCK_SLEW_LIMIT := 0.17
 export CLOCK_REPEATER := sg13g2_buf_16
 export CLOCK_REACH := 200
 ROUTE_REPAIR_SETTINGS := $(ROUTE_SETTINGS) RC_SLOW_FACTOR RC_FAST_FACTOR ROUTE_REPAIR_SLEW_MARGIN \
-  ROUTE_REPAIR_SETUP_MARGIN CLOCK_SLEW_LIMIT CLOCK_REPEATER CLOCK_REACH
+  ROUTE_REPAIR_SETUP_MARGIN ROUTE_REPAIR_HOLD_MARGIN CLOCK_SLEW_LIMIT CLOCK_REPEATER CLOCK_REACH
 
 # LAYOUT STREAM
 export CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds

@@ -166,8 +166,12 @@ set repeaters [repeat_slow_clock_nets $block]
 connect_supplies
 hold_data_slew
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_SLEW_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN)
+# The timing repairs add delay cells and buffers after the slew repair, and in run 09 one
+# SRAM data input ended at 0.602 ns of slew against its own limit of 0.595 ns. The nets that
+# they made are held to the same margins once more.
+repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_SLEW_MARGIN)
 connect_supplies
 detailed_placement
 set repaired [slack_summary]
