@@ -1,4 +1,5 @@
 include flow/flow.mk
+include flow/eco.mk
 
 .PHONY: ci
 

@@ -1,0 +1,151 @@
+set ::two_corners 1
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/open.tcl
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
+set eco $::env(ECO_BUILD)
+open_stage $eco/2_eco_place.odb
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+proc slack_summary {} {
+  set text {}
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
+      lappend text "$corner $delay [format %.3f [get_property $path slack]]"
+    }
+  }
+  return [join $text ", "]
+}
+
+# ECO ENDPOINTS
+# The registers that the patch added or rewired, whose paths the repair may change.
+source $eco/objects/eco_patch.tcl
+set added {}
+foreach register $eco_registers {
+  lappend added [lindex $register 0]
+}
+set endpoints $added
+foreach rewire $eco_rewires {
+  lappend endpoints [lindex $rewire 0]
+}
+proc endpoint_slacks {endpoints} {
+  set lines {}
+  foreach name $endpoints {
+    set pin [get_pins -quiet $name/D]
+    if {$pin eq ""} {
+      error "eco_repair: no pin $name/D"
+    }
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    lappend lines [format "  %-44s setup %7.3f  hold %7.3f" $name $setup $hold]
+  }
+  return $lines
+}
+
+# FREEZE
+# Only the nets that the ECO changed and the cells that it added may be repaired.
+set records [read_records $eco/objects/base_nets.txt]
+set changed [changed_nets $block $records]
+array set is_changed {}
+foreach net $changed {
+  set is_changed($net) 1
+}
+array set is_base {}
+foreach inst [$block getInsts] {
+  set is_base([$inst getName]) 1
+}
+foreach inst [$block getInsts] {
+  if {![string match eco_* [$inst getName]] && [lsearch -exact $added [$inst getName]] < 0} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {![info exists is_changed($net)]} {
+    $net setDoNotTouch 1
+  }
+}
+set before [slack_summary]
+puts "eco_repair: [llength $changed] nets changed, before $before"
+
+# REPAIR
+# Slew, capacitance, fanout and setup on the changed nets and new cells. The setup repair
+# also visits the base's failing endpoints, but can change nothing there. Hold is mended
+# at the ECO's endpoints alone, with a delay cell ahead of the register, because a hold
+# repair would insert its buffers on base nets.
+repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN)
+set delays 0
+for {set round 0} {$round < 3} {incr round} {
+  set short {}
+  foreach name $endpoints {
+    set pin [get_pins $name/D]
+    if {[get_property $pin slack_min] < $::env(HOLD_MARGIN)} {
+      lappend short $pin
+    }
+  }
+  if {![llength $short]} {
+    break
+  }
+  foreach pin $short {
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays
+    incr delays
+  }
+  estimate_parasitics -placement
+}
+set after [slack_summary]
+
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+# REPAIR CELLS
+# Buffers from the repair take the ECO's prefix. The ECO's cells are legalized again, the
+# repair having resized some, with the base locked.
+set repair_cells {}
+foreach inst [$block getInsts] {
+  if {![info exists is_base([$inst getName])]} {
+    lappend repair_cells $inst
+  }
+}
+set index 0
+foreach inst $repair_cells {
+  if {![string match eco_* [$inst getName]]} {
+    $inst rename eco_repair_$index
+    incr index
+  }
+}
+set statuses {}
+foreach inst [$block getInsts] {
+  if {![string match eco_* [$inst getName]] && [lsearch -exact $added [$inst getName]] < 0} {
+    lappend statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+connect_supplies
+detailed_placement
+foreach {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
+set failed [catch {check_placement -verbose} message]
+if {$failed} {
+  error "eco_repair: $message"
+}
+
+set channel [open $eco/reports/eco_repair.txt w]
+puts $channel "Timing on placement estimates, slow_1p08V_125C and fast_1p32V_m40C, flow mode"
+puts $channel "eco_repair: [llength $changed] nets changed against the base"
+puts $channel "eco_repair: before $before"
+puts $channel "eco_repair: after $after"
+puts $channel "eco_repair: [llength $repair_cells] repair cells, $delays of them hold delay cells"
+puts $channel "ECO endpoints"
+puts $channel [join [endpoint_slacks $endpoints] \n]
+close $channel
+puts "eco_repair: [llength $repair_cells] repair cells, after $after"
+
+save_stage $eco/3_eco_repair.odb

@@ -1,0 +1,103 @@
+source $::env(FLOW_SCRIPTS)/open.tcl
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
+set eco $::env(ECO_BUILD)
+read_db $eco/3_eco_repair.odb
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Takes out the wires of the given nets and touches one pin of each, so that the global
+# router, which learns of changes only through the database's callbacks in its incremental
+# window, routes them again.
+proc release_nets {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+    set pin [lindex [$net getITerms] 0]
+    if {$pin ne ""} {
+      $pin disconnect
+      $pin connect $net
+    }
+  }
+  return $count
+}
+
+proc router_markers {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set channel [open $path]
+  set markers [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $markers
+}
+
+# INCREMENTAL ROUTE
+# The nets whose pins differ from the base's lose their wires and get new global routes.
+# Everything else keeps its stored wires, which the detailed router reads back.
+set records [read_records $eco/objects/base_nets.txt]
+set changed [changed_nets $block $records]
+global_route -start_incremental
+set released [release_nets $changed]
+global_route -end_incremental
+puts "eco_route: [llength $changed] nets changed, $released wires taken out"
+
+filler_placement $::env(FILL_CELLS)
+connect_supplies
+detailed_route -output_drc $eco/reports/eco_route_drc.rpt -verbose 1
+set markers [router_markers $eco/reports/eco_route_drc.rpt]
+puts "eco_route: $markers router violations"
+
+# ANTENNAS
+# Diodes go beside the gates of nets that break the ratio, in room freed from fill, and
+# those nets are routed again. The diodes then take the ECO's prefix.
+array set present {}
+foreach inst [$block getInsts] {
+  set present([$inst getName]) 1
+}
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  set before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set before [$net getName] [net_record $net]
+    }
+  }
+  remove_fillers
+  repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+  set again [changed_nets $block $before]
+  puts "eco_route: antenna round $round, [llength $again] nets changed, [release_nets $again] wires taken out"
+  filler_placement $::env(FILL_CELLS)
+  connect_supplies
+  detailed_route -output_drc $eco/reports/eco_route_drc.rpt -verbose 1
+  set markers [router_markers $eco/reports/eco_route_drc.rpt]
+}
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![info exists present([$inst getName])] && ![is_fill $inst]} {
+    $inst rename eco_antenna_$diodes
+    incr diodes
+  }
+}
+
+sta::redirect_string_begin
+check_antennas -verbose
+set antennas [sta::redirect_string_end]
+set failed [catch {check_placement -verbose} message]
+if {$failed} {
+  error "eco_route: $message"
+}
+
+set channel [open $eco/reports/eco_route.txt w]
+puts $channel "eco_route: [llength $changed] nets changed against the base, $released wires taken out"
+puts $channel "router violations: $markers"
+puts $channel "antenna diodes added: $diodes"
+puts $channel $antennas
+close $channel
+
+save_stage $eco/4_eco_route.odb
