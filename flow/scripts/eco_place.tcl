@@ -39,6 +39,37 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A new register behind a clock gate starts among the registers of that gate, so that it
+# joins the gate's tree where the tree already is.
+set channel [open $eco/objects/eco_registers.txt]
+foreach line [split [string trim [read $channel]] \n] {
+  lassign $line name clock
+  lassign $clock kind source
+  if {$kind ne "instance"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach net [clock_tree_nets [[[$block findInst $source] findITerm GCLK] getNet]] {
+    foreach pin [net_sinks $net] {
+      set sink [$pin getInst]
+      if {[is_register $sink] && [$sink isPlaced]} {
+        lassign [center $sink] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+  }
+  if {$count} {
+    set inst [$block findInst $name]
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+  }
+}
+close $channel
+
 # A new cell whose outputs reach the inputs of nearby registers only starts at their mean,
 # so that its long wires are the tapped nets rather than its own. Any other new cell starts
 # at the mean of the placed pins on its nets, the new cells placed so far included.

@@ -72,30 +72,9 @@ puts "eco_repair: [llength $changed] nets changed, before $before"
 
 # REPAIR
 # Slew, capacitance, fanout and setup on the changed nets and new cells. The setup repair
-# also visits the base's failing endpoints, but can change nothing there. Hold is mended
-# at the ECO's endpoints alone, with a delay cell ahead of the register, because a hold
-# repair would insert its buffers on base nets.
+# also visits the base's failing endpoints, but can change nothing there.
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN)
-set delays 0
-for {set round 0} {$round < 3} {incr round} {
-  set short {}
-  foreach name $endpoints {
-    set pin [get_pins $name/D]
-    if {[get_property $pin slack_min] < $::env(HOLD_MARGIN)} {
-      lappend short $pin
-    }
-  }
-  if {![llength $short]} {
-    break
-  }
-  foreach pin $short {
-    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays
-    incr delays
-  }
-  estimate_parasitics -placement
-}
-set after [slack_summary]
 
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
@@ -103,6 +82,40 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
+
+# HOLD
+# Hold is mended with delay cells rather than a hold repair, which would put its buffers
+# on base nets. A new register whose paths are short gets the delay cell on its output,
+# so that the unit's late paths through the same endpoint are not slowed. Its margin is
+# wider than the flow's, because placement estimates read such a path 0.35 ns better than
+# the extracted route did on the first trial of this ECO. The ECO's endpoints and the new
+# registers' shift inputs then get a delay cell ahead of the pin where still short.
+set delays 0
+foreach name $added {
+  set path [lindex [find_timing_paths -path_delay min -from [get_pins $name/CLK]] 0]
+  if {$path ne "" && [get_property $path slack] < $::env(ECO_HOLD_MARGIN)} {
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -net [get_nets -of_objects [get_pins $name/Q]] \
+      -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays
+    incr delays
+  }
+}
+estimate_parasitics -placement
+set hold_pins {}
+foreach name $endpoints {
+  lappend hold_pins [get_pins $name/D]
+}
+foreach name $added {
+  lappend hold_pins [get_pins $name/SCD]
+}
+foreach pin $hold_pins {
+  if {[get_property $pin slack_min] < $::env(HOLD_MARGIN)} {
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin -buffer_name eco_hold_$delays \
+      -net_name eco_hold_net_$delays
+    incr delays
+  }
+}
+estimate_parasitics -placement
+set after [slack_summary]
 
 # REPAIR CELLS
 # Buffers from the repair take the ECO's prefix. The ECO's cells are legalized again, the
