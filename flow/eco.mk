@@ -23,22 +23,20 @@ eco_final: $(E)/final.odb
 eco_gds: $(E)/final.gds
 
 # SETTINGS
-# A net takes at most the Liberty fanout of 8, the clock tree's too. A new gate that feeds
-# only registers within ECO_OWNER_REACH um of each other starts among them. A new register
-# goes on the nearest clock leaf that has room, or on a net above the leaves when none has.
-# Hold at the ECO's own endpoints is mended with delay cells.
+# A net takes at most the Liberty fanout of 8, the clock tree's too. A new register goes on
+# the nearest clock leaf that has room, or on a net above the leaves when none has. Hold
+# at the ECO's own endpoints is mended with delay cells.
 export ECO_THREADS := 4
 export ECO_FANOUT := 8
 export ECO_HOLD_CELL := sg13g2_dlygate4sd3_1
 export ECO_HOLD_MARGIN := 0.4
 export ECO_BUFFER := sg13g2_buf_2
-export ECO_OWNER_REACH := 100
 export ECO_SCAN_TWINS := $(SCAN_TWINS)
 export ECO_INSERTED_PORTS := scan_out*
 export ECO_ROOM_WINDOW := 20
 export ECO_ROOM_REGISTERS := ^u_lvu[0-9]+\.u_traceback\.accept_q
 export ECO_ROOM_BANK_GATE := u_regs.u_bank_gate.u_cell
-ECO_SETTINGS := ECO_FANOUT ECO_OWNER_REACH ECO_SCAN_TWINS ECO_HOLD_CELL ECO_HOLD_MARGIN ROUTE_REPAIR_SLEW_MARGIN ROUTE_REPAIR_SETUP_MARGIN ROUTE_LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN \
+ECO_SETTINGS := ECO_FANOUT PORT_BUFFER ECO_SCAN_TWINS ECO_HOLD_CELL ECO_HOLD_MARGIN ROUTE_REPAIR_SLEW_MARGIN ROUTE_REPAIR_SETUP_MARGIN ROUTE_LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN \
   FILL_CELLS RC_SLOW_FACTOR RC_FAST_FACTOR
 
 # SYNTHESIS
@@ -56,14 +54,15 @@ $(E)/synth.v: $(E)/stamps/eco_synth.sha
 # The registers whose next state differs, with the gates of the new netlist that the
 # database lacks, cut at every net that it already has.
 $(E)/stamps/eco_cones.sha: $(E)/synth.v $(ECO_BASE)/final.odb FORCE
-	$(call stamp,$< $(ECO_BASE)/final.v $(FLOW_SCRIPTS)/eco_cones.py $(FLOW_SCRIPTS)/eco_remap.tcl \
+	$(call stamp,$< $(ECO_BASE)/final.v $(ECO_BASE)/final.def $(FLOW_SCRIPTS)/eco_cones.py $(FLOW_SCRIPTS)/eco_remap.tcl \
 	  $(FLOW_SCRIPTS)/eco_abc.script $(KIT_LIBS),$(SYNTH_SETTINGS) ECO_SCAN_TWINS ECO_INSERTED_PORTS ECO_FANOUT ECO_BUFFER)
 
 $(E)/objects/eco_patch.tcl: $(E)/stamps/eco_cones.sha
 	@mkdir -p $(E)/objects $(E)/reports $(E)/logs
 	python3 $(FLOW_SCRIPTS)/eco_cones.py --base $(ECO_BASE)/final.v --new $(E)/synth.v --liberty $(KIT_LIBS) \
 	  --twins $(ECO_SCAN_TWINS) --inserted $(foreach port,$(ECO_INSERTED_PORTS),'$(port)') \
-	  --fanout $(ECO_FANOUT) --buffer $(ECO_BUFFER) --remap $(FLOW_SCRIPTS)/eco_remap.tcl --patch $@ --report $(E)/reports/eco_cones.txt \
+	  --fanout $(ECO_FANOUT) --buffer $(ECO_BUFFER) --remap $(FLOW_SCRIPTS)/eco_remap.tcl \
+	  --placement $(ECO_BASE)/final.def --patch $@ --report $(E)/reports/eco_cones.txt \
 	  > $(E)/logs/eco_cones.log 2>&1 || { tail -20 $(E)/logs/eco_cones.log; exit 1; }
 
 # DATABASE STAGES

@@ -15,15 +15,25 @@ gds = "$eco_build/final.gds"
 
 # ECO
 # The patch adds the threshold's registers and the gates of the changed cones, with their
-# fanout buffers, hold delay cells and antenna diodes, all named eco_* but the registers,
-# and removes the gates that the old cones no longer use. The new registers sit on the
-# bank's and the register port's existing clock nets.
+# fanout buffers, hold delay cells and antenna diodes, all named eco_* but the registers.
+# The new registers join existing nets of the bank's and the register port's clock trees,
+# and the 68 gates listed below are the old acceptance and read-back cones that the
+# patched registers no longer use, removed by the patch.
 [frozen]
 start = "$base_build/final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopMetal2"]
-except = ["eco_*", "u_regs.accept_threshold*", "u_regs.hold_wdata*"]
-reason = "the late change adds its own cells and registers, and the new registers join existing clock nets"
+except = ["u_regs.accept_threshold*", "u_regs.hold_wdata*",
+  "_099925_", "_099926_", "_129691_", "_129692_", "_131206_", "_131207_", "_131208_", "_131210_",
+  "_131211_", "_131212_", "_131213_", "_131215_", "_131218_", "_131223_", "_131224_", "_131225_",
+  "_131226_", "_131243_", "_131244_", "_131246_", "_131249_", "_131251_", "_131253_", "_131254_",
+  "_131255_", "_131273_", "_131274_", "_131276_", "_131292_", "_131294_", "_131295_", "_131299_",
+  "_131300_", "_131301_", "_131302_", "_131304_", "_131322_", "_131324_", "_131325_", "_131326_",
+  "_131327_", "_131329_", "_131344_", "_131345_", "_131347_", "_131349_", "_131350_", "_131351_",
+  "_131352_", "_131354_", "_131357_", "_131359_", "_131365_", "_131369_", "_131370_", "_131390_",
+  "_131391_", "_131393_", "_131396_", "_131398_", "_131402_", "_131403_", "_131406_", "_131407_",
+  "_131408_", "_131425_", "_131426_", "_131428_"]
+reason = "the new registers of the late change join existing clock nets, and the patch removes the dead gates of the cones that it replaced"
 
 [[goal]]
 figure = "eco_cells"                # cells the ECO adds or moves, both units counted

@@ -213,6 +213,23 @@ class Netlist:
                 self.instances[name] = (cell, pins)
 
 
+# PLACES
+# Each base cell's origin, from the base's DEF.
+def read_places(path):
+    places = {}
+    inside = False
+    for line in open(path):
+        if line.startswith("COMPONENTS"):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside:
+            found = re.match(r"\s*- (\S+) \S+ .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+            if found:
+                places[found.group(1)] = (int(found.group(2)), int(found.group(3)))
+    return places
+
+
 # SIGNATURES
 # Every leaf (input port, register output, SRAM output) gets the same random vector in both
 # netlists, keyed by its name. The bits of one register or bus share their bias in each
@@ -380,8 +397,9 @@ def endpoints(design):
 
 # CONE COPY
 class Patch:
-    def __init__(self, base, new, twins, fanout, buffer):
+    def __init__(self, base, new, twins, fanout, buffer, places):
         self.base = base
+        self.places = places
         self.new = new
         self.twins = twins
         self.by_signature = defaultdict(list)
@@ -410,10 +428,20 @@ class Patch:
     def new_cell_name(self):
         return f"eco_cell_{len(self.cells)}"
 
-    # Of several equal nets, the one whose loads and driver share the longest hierarchical
-    # prefix with the register being patched, then one driven by logic rather than a repeater.
+    # Of several equal nets with room, the one driven nearest to the register being patched,
+    # since a new gate starts beside the drivers of the base nets that it reads. A new
+    # register has no place yet: then the net whose loads and driver share the longest
+    # hierarchical prefix with it, and one driven by logic rather than a repeater.
     def choose(self, candidates):
         owner = self.owner.split(".")
+        place = self.places.get(self.owner)
+
+        def gap(net):
+            driver = self.base.driver.get(net)
+            if driver is None or driver[0] not in self.places:
+                return float("inf")
+            x, y = self.places[driver[0]]
+            return abs(x - place[0]) + abs(y - place[1])
 
         def score(net):
             names = [instance for instance, pin in self.base.loads.get(net, [])]
@@ -431,7 +459,8 @@ class Patch:
                 cell = self.base.netlist.instances[self.base.driver[net][0]][0]
                 source = 0 if REPEATER.match(cell) else 1
             loads = len(self.base.loads.get(net, [])) + self.taps[net]
-            return (loads < self.fanout - 1, depth, source, -loads, net)
+            nearness = -gap(net) if place is not None else 0
+            return (loads < self.fanout - 1, nearness, depth, source, -loads, net)
 
         return max(candidates, key=score)
 
@@ -675,6 +704,7 @@ def main():
     parser.add_argument("--fanout", type=int, default=8)
     parser.add_argument("--buffer", default="sg13g2_buf_1")
     parser.add_argument("--remap")
+    parser.add_argument("--placement", required=True)
     arguments = parser.parse_args()
 
     cells = {}
@@ -706,7 +736,7 @@ def main():
     if removed or missing:
         raise SystemExit(f"eco_cones: registers removed {removed[:8]}, endpoints without a match {missing[:8]}")
 
-    patch = Patch(base, new, twins, arguments.fanout, arguments.buffer)
+    patch = Patch(base, new, twins, arguments.fanout, arguments.buffer, read_places(arguments.placement))
     rewires = []
     for key in changed:
         if key.startswith("port:"):

@@ -19,6 +19,12 @@ close $channel
 
 # PATCH
 source $eco/objects/eco_patch.tcl
+set unloaded {}
+foreach term [$block getBTerms] {
+  if {[$term getIoType] eq "INPUT" && [$term getNet] ne "NULL" && ![llength [net_sinks [$term getNet]]]} {
+    lappend unloaded $term
+  }
+}
 
 proc find_net {block reference} {
   lassign $reference kind name
@@ -86,6 +92,27 @@ foreach rewire $eco_rewires {
   $term connect [find_net $block $reference]
 }
 
+# PORT BUFFERS
+# An input port that the base left unread gets the flow's port buffer once the patch reads
+# it, as every other switching port has.
+set port_buffers 0
+foreach term $unloaded {
+  set net [$term getNet]
+  set sinks [net_sinks $net]
+  if {![llength $sinks]} {
+    continue
+  }
+  set buffered [odb::dbNet_create $block "eco_port_[$net getName]"]
+  set buffer [new_inst $block $db "eco_port_buffer_$port_buffers" $::env(PORT_BUFFER)]
+  foreach pin $sinks {
+    $pin disconnect
+    $pin connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  incr port_buffers
+}
+
 # DEAD LOGIC
 # A gate whose outputs no longer reach anything goes, and so do its inputs' drivers in turn.
 # Registers, SRAMs, clock gates and ports stay.
@@ -129,11 +156,11 @@ while {[llength $released]} {
 connect_supplies
 
 set channel [open $eco/reports/eco_patch.txt w]
-puts $channel "eco_patch: [llength $eco_cells] cells and [llength $eco_registers] registers added, [llength $eco_rewires] register inputs rewired, [llength $removed] dead cells removed"
+puts $channel "eco_patch: [llength $eco_cells] cells, $port_buffers port buffers and [llength $eco_registers] registers added, [llength $eco_rewires] register inputs rewired, [llength $removed] dead cells removed"
 foreach line $removed {
   puts $channel "  removed $line"
 }
 close $channel
-puts "eco_patch: [llength $eco_cells] cells and [llength $eco_registers] registers added, [llength $eco_rewires] register inputs rewired, [llength $removed] dead cells removed"
+puts "eco_patch: [llength $eco_cells] cells, $port_buffers port buffers and [llength $eco_registers] registers added, [llength $eco_rewires] register inputs rewired, [llength $removed] dead cells removed"
 
 save_stage $eco/1_eco_patch.odb

@@ -4,6 +4,7 @@ set eco $::env(ECO_BUILD)
 read_db $eco/1_eco_patch.odb
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -70,58 +71,39 @@ foreach line [split [string trim [read $channel]] \n] {
 }
 close $channel
 
-# A new cell whose outputs reach the inputs of nearby registers only starts at their mean,
-# so that its long wires are the tapped nets rather than its own. Any other new cell starts
-# at the mean of the placed pins on its nets, the new cells placed so far included.
-source $eco/objects/eco_patch.tcl
-array set endpoint {}
-foreach rewire $eco_rewires {
-  set endpoint([lindex $rewire 0]) 1
-}
-foreach register $eco_registers {
-  set endpoint([lindex $register 0]) 1
-}
-set reach $::env(ECO_OWNER_REACH)
-set dbu [$block getDbUnitsPerMicron]
+# A new gate that reads base nets or ports starts at the mean of their drivers, so that
+# the base's nets, whose drivers the ECO may not resize, stay short, and the long wires
+# are driven by the ECO's own cells, which the repair may size and buffer. Any other new
+# cell starts at the mean of the placed pins on its nets, the new cells placed so far
+# included.
 foreach inst $added {
-  set nets {}
-  foreach pin [$inst getITerms] {
-    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-      lappend nets [$pin getNet]
-    }
-  }
-  set owners {}
-  set seen {}
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach pin [net_sinks $net] {
-      set sink [$pin getInst]
-      if {[info exists endpoint([$sink getName])]} {
-        lappend owners $sink
-      } elseif {[info exists is_added($sink)] && [lsearch -exact $seen $sink] < 0} {
-        lappend seen $sink
-        foreach output [$sink getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  set placed {}
-  foreach owner [lsort -unique $owners] {
-    if {[$owner isPlaced]} {
-      lappend placed [center $owner]
-    }
-  }
-  if {![llength $placed]} {
+  if {[$inst isPlaced]} {
     continue
   }
-  set xs [lmap place $placed {lindex $place 0}]
-  set ys [lmap place $placed {lindex $place 1}]
-  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $reach * $dbu} {
-    $inst setLocation [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
-      [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {![$pin isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver ne "" && ![info exists is_added([$driver getInst])]} {
+      lassign [center [$driver getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    foreach term [$net getBTerms] {
+      set box [$term getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {$count} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     $inst setPlacementStatus PLACED
   }
 }

@@ -9,20 +9,57 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Takes out the wires of the given nets and touches one pin of each, so that the global
-# router, which learns of changes only through the database's callbacks in its incremental
-# window, routes them again.
-proc release_nets {nets} {
-  set count 0
+# Each given net is taken down and made again with the same name, type, rule and pins,
+# inside the global router's incremental window. The router learns of changes only from
+# the database's callbacks in that window, and a net made in an earlier session has no
+# global route at all: touching one pin, or taking out the wire, left 144 nets without
+# guides, which the detailed router then skipped without a marker. Taking the net down
+# also takes out its wire.
+proc release_nets {block nets} {
+  set wires 0
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+      incr wires
+    }
+    set name [$net getName]
+    set type [$net getSigType]
+    set rule [$net getNonDefaultRule]
+    set pins [$net getITerms]
+    set terms [$net getBTerms]
+    foreach term $terms {
+      $term disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    if {$rule ne "NULL"} {
+      $net setNonDefaultRule $rule
+    }
+    foreach pin $pins {
+      $pin connect $net
+    }
+    foreach term $terms {
+      $term connect $net
+    }
+  }
+  return $wires
+}
+
+proc unguided_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
       incr count
     }
-    set pin [lindex [$net getITerms] 0]
-    if {$pin ne ""} {
-      $pin disconnect
-      $pin connect $net
+  }
+  return $count
+}
+
+proc unrouted_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      incr count
     }
   }
   return $count
@@ -44,9 +81,13 @@ proc router_markers {path} {
 set records [read_records $eco/objects/base_nets.txt]
 set changed [changed_nets $block $records]
 global_route -start_incremental
-set released [release_nets $changed]
+set released [release_nets $block $changed]
 global_route -end_incremental
-puts "eco_route: [llength $changed] nets changed, $released wires taken out"
+set unguided [unguided_nets $block]
+puts "eco_route: [llength $changed] nets changed, $released wires taken out, $unguided nets without a global route"
+if {$unguided} {
+  error "eco_route: $unguided nets have no global route"
+}
 
 filler_placement $::env(FILL_CELLS)
 connect_supplies
@@ -69,9 +110,11 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     }
   }
   remove_fillers
+  global_route -start_incremental
   repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
   set again [changed_nets $block $before]
-  puts "eco_route: antenna round $round, [llength $again] nets changed, [release_nets $again] wires taken out"
+  puts "eco_route: antenna round $round, [llength $again] nets changed, [release_nets $block $again] wires taken out"
+  global_route -end_incremental
   filler_placement $::env(FILL_CELLS)
   connect_supplies
   detailed_route -output_drc $eco/reports/eco_route_drc.rpt -verbose 1
@@ -85,6 +128,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+set unrouted [unrouted_nets $block]
+if {$unrouted} {
+  error "eco_route: $unrouted nets have no wire after detailed routing"
+}
+
 sta::redirect_string_begin
 check_antennas -verbose
 set antennas [sta::redirect_string_end]
@@ -94,7 +142,7 @@ if {$failed} {
 }
 
 set channel [open $eco/reports/eco_route.txt w]
-puts $channel "eco_route: [llength $changed] nets changed against the base, $released wires taken out"
+puts $channel "eco_route: [llength $changed] nets changed against the base, $released wires taken out, $unguided nets without a global route"
 puts $channel "router violations: $markers"
 puts $channel "antenna diodes added: $diodes"
 puts $channel $antennas
