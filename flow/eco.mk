@@ -10,7 +10,7 @@ export ECO_BASE ECO_BUILD
 ECO_SRC := $(E)/source
 include eco/eco.mk
 
-.PHONY: eco eco_synth eco_cones eco_patch eco_place eco_repair eco_route eco_final eco_gds eco_room eco_signoff
+.PHONY: eco eco_handoff eco_synth eco_cones eco_patch eco_place eco_repair eco_route eco_final eco_gds eco_room eco_signoff
 
 eco: $(E)/final.gds
 eco_synth: $(E)/synth.v
@@ -112,6 +112,10 @@ eco_room: $(ECO_ROOM_ODB)
 	$(OPENROAD) $(FLOW_SCRIPTS)/eco_room.tcl > $(E)/logs/eco_room.log 2>&1 || { tail -20 $(E)/logs/eco_room.log; exit 1; }
 	cat $(ECO_ROOM_REPORT)
 
+# HAND-OFF VIEWS
+eco_handoff: eco
+	$(MAKE) handoff_views FLOW_BUILD=$(E)
+
 # SIGN-OFF
 # The command judges the ECO's final database against its own configuration, and the
 # project's own checks run beside it on the same database and netlist.
@@ -119,16 +123,17 @@ ECO_OWN_CHECKS := \
   xcheck_netlist:tools/xcheck@--netlist@$(E)/final.v \
   check_floorplan:tools/check_floorplan@$(E)/final.odb \
   check_scan:tools/check_scan@$(E)/final.odb \
+  check_clocks:tools/check_clocks@$(E)/final.odb@$(E)/slow.spef@$(E)/fast.spef \
   scan_shift:tools/scan_shift@$(E)/final.v@$(E)/scan_shift
 
-eco_signoff: eco
+eco_signoff: eco .WAIT eco_handoff
 	@mkdir -p $(E)/own; rm -f $(E)/own/*; \
 	for check in $(ECO_OWN_CHECKS); do \
 	  name=$${check%%:*}; command=$${check#*:}; \
 	  ( $$(echo $$command | tr @ ' ') > $(E)/own/$$name.log 2>&1; echo $$? > $(E)/own/$$name.status ) & \
 	done; \
 	status=0; \
-	signoff run signoff/chdec_eco.toml -j $(SIGNOFF_JOBS) -D base_build=$(ECO_BASE) -D eco_build=$(E) || status=1; \
+	signoff run signoff/chdec_eco.toml --record -j $(SIGNOFF_JOBS) -D base_build=$(ECO_BASE) -D eco_build=$(E) || status=1; \
 	wait; \
 	for check in $(ECO_OWN_CHECKS); do \
 	  name=$${check%%:*}; \

@@ -15,7 +15,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan scan grid global_place detail_place place_report scan_chains clock_tree \
-  global_route detail_route route_repair route final congestion_map handoff signoff flow-settings FORCE
+  global_route detail_route route_repair route final congestion_map handoff handoff_views signoff base_signoff flow-settings FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -128,7 +128,11 @@ HANDOFF_SOURCES := $(B)/final.odb $(B)/final.gds
 HANDOFF_VIEWS := $(addprefix $(B)/handoff/$(DESIGN_TOP),.gds .lef .v _pg.v _func.sdc _shift.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib))
 
-handoff: $(HANDOFF_VIEWS)
+handoff_views: $(HANDOFF_VIEWS)
+
+# Both revisions' views. Each final database and layout must be built first (make final eco).
+handoff: handoff_views
+	$(MAKE) handoff_views FLOW_BUILD=$(ECO_BUILD)
 
 $(B)/stamps/handoff.sha: FORCE
 	@for source in $(HANDOFF_SOURCES); do test -f $$source || { echo "handoff: no $$source"; exit 1; }; done
@@ -153,7 +157,7 @@ $(HANDOFF_VIEWS) &: $(B)/stamps/handoff.sha
 # The command judges the final database while the project's own checks run beside it, each
 # into its own log. Every check runs even after one fails, and the target fails if any did.
 # The command writes the run's figures to runs/signoff.csv, to be committed with the run.
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
 OWN_CHECKS := \
   xcheck_rtl:tools/xcheck \
   xcheck_netlist:tools/xcheck@--netlist@$(B)/final.v \
@@ -162,8 +166,21 @@ OWN_CHECKS := \
   check_clocks:tools/check_clocks@$(B)/final.odb@$(B)/slow.spef@$(B)/fast.spef \
   scan_shift:tools/scan_shift@$(B)/final.v@$(B)/scan_shift
 
+# The base revision is built first. The ECO is then made on its final database and both
+# revisions are signed off side by side, each with its own checks, logs and views; the
+# target fails if either does. SIGNOFF_JOBS is each command's share of the cores.
+signoff:
+	$(MAKE) final
+	@mkdir -p $(B)/logs; status=0; \
+	$(MAKE) base_signoff > $(B)/logs/base_signoff.log 2>&1 & base=$$!; \
+	$(MAKE) eco_signoff > $(B)/logs/eco_signoff.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	echo "==== base revision (chdec)"; tail -60 $(B)/logs/base_signoff.log; \
+	echo "==== ECO revision (chdec_eco)"; tail -60 $(B)/logs/eco_signoff.log; \
+	exit $$status
+
 # The hand-off views read the final database, so they wait for it under make -j.
-signoff: final .WAIT handoff
+base_signoff: final .WAIT handoff_views
 	@mkdir -p $(B)/own; rm -f $(B)/own/*; \
 	for check in $(OWN_CHECKS); do \
 	  name=$${check%%:*}; command=$${check#*:}; \
