@@ -184,7 +184,9 @@ Sign-off
 --------
 
 ``make signoff`` on the final database (``signoff run signoff/chdec.toml --record``, both modes, three corners, extracted parasitics), with the project's own checks beside it.
-The lines below were read from the run's log while its KLayout deck, LVS, power, IR drop and mutant checks were still running, and those results are not in this record.
+The lines below were read from the run's log. The later groups were read there as they ended: lvs, mutants (27 of 30, 18 of 20), goals and drc (3,956 s) passed.
+The command then wrote ``runs/signoff.csv`` (``--record``), committed with this record: setup +0.2097 ns, hold -0.0191 ns, power 80.46 mW on the workload, 4.389 m of wire, 1.263 mm2 of cells, 76,534 cells after synthesis.
+The verdict line, the IR-drop figures and the logs of the project's own checks (``build/chdec/own/``) were not read before the build folder was lost with its machine, so they are not in this record. With the slack group failing the verdict can only have been SIGNOFF FAIL.
 
 .. code-block:: text
 
