@@ -111,11 +111,21 @@ Pictures in ``img/`` are the flow's own, scaled by ``tools/picture.py`` (``klayo
      - ``08_route_repair_in_session.rst``
    * - 09
      - 5b51b1c to 6908003 through scan stitching, 94a4125 tree and global route, 2229bf2 routing with the route repair of c69c836 (clean checkout)
-     - GDS, hand-off views, full sign-off (KLayout deck, LVS, power, IR drop and mutants not yet read)
+     - GDS, hand-off views, full sign-off (DRC, LVS and mutants pass; IR drop, verdict line and own checks not read)
      - +0.210
      - 0
      - -0.019 fast (2 endpoints)
      - 0
-     - 0 router markers; deck not yet read
+     - 0 router markers, 0 in the KLayout deck
      - 84,865 placed / 49.8%
      - ``09_margins_and_trunk.rst``
+   * - 10
+     - e1019a7 to global route, e1c8a62 from the detailed route on (clean checkout)
+     - in progress: detailed route with the route repair's 0.12 ns hold margin
+     - +0.180 at global route
+     - 0 at global route
+     - not yet extracted
+     - 0
+     - not yet routed
+     - as run 09 at placement
+     - ``10_route_hold_margin.rst``
