@@ -121,11 +121,11 @@ Pictures in ``img/`` are the flow's own, scaled by ``tools/picture.py`` (``klayo
      - ``09_margins_and_trunk.rst``
    * - 10
      - e1019a7 to global route, e1c8a62 from the detailed route on (clean checkout)
-     - in progress: detailed route with the route repair's 0.12 ns hold margin
+     - in progress: route repair with a 0.12 ns hold margin (329 hold buffers, 2,430 nets routed again); not signed off
      - +0.180 at global route
      - 0 at global route
-     - not yet extracted
+     - -0.034 fast before the repair; after it not yet extracted
      - 0
-     - not yet routed
+     - 0 router markers before the repair
      - as run 09 at placement
      - ``10_route_hold_margin.rst``
