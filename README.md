@@ -45,6 +45,7 @@ Open (each stands in `signoff/pending` with its figure):
 - the ECO revision: its scripts (`flow/eco.mk`, `signoff/chdec_eco.toml`) ran on run 08's database in trial, whose results were not read before that build was lost, and have not run on a closed base. `signoff/chdec_eco.toml`'s frozen exceptions name run 08's dead gates and must be checked against the base they run on;
 - the five equivalent mutants stay listed in `signoff/pending` with their reasons;
 - the size is more than twice the planned 31,000 cells (`runs/01_first_placement.rst` gives the reason for keeping two units);
+- `doc/integration.rst` still gives run 08's figures (clock insertion, power, IR drop, pins); run 09's views were lost before they were read;
 - release 1.0 and its tag.
 
 ## Using it
