@@ -127,17 +127,4 @@ ECO_OWN_CHECKS := \
   scan_shift:tools/scan_shift@$(E)/final.v@$(E)/scan_shift
 
 eco_signoff: eco .WAIT eco_handoff
-	@mkdir -p $(E)/own; rm -f $(E)/own/*; \
-	for check in $(ECO_OWN_CHECKS); do \
-	  name=$${check%%:*}; command=$${check#*:}; \
-	  ( $$(echo $$command | tr @ ' ') > $(E)/own/$$name.log 2>&1; echo $$? > $(E)/own/$$name.status ) & \
-	done; \
-	status=0; \
-	signoff run signoff/chdec_eco.toml --record -j $(SIGNOFF_JOBS) -D base_build=$(ECO_BASE) -D eco_build=$(E) || status=1; \
-	wait; \
-	for check in $(ECO_OWN_CHECKS); do \
-	  name=$${check%%:*}; \
-	  echo "== $$name"; tail -5 $(E)/own/$$name.log; \
-	  [ "$$(cat $(E)/own/$$name.status 2>/dev/null)" = 0 ] || { echo "$$name: FAIL"; status=1; }; \
-	done; \
-	exit $$status
+	$(call signoff_with_checks,$(E),$(ECO_OWN_CHECKS),signoff run signoff/chdec_eco.toml --record -j $(SIGNOFF_JOBS) -D base_build=$(ECO_BASE) -D eco_build=$(E))

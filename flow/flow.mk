@@ -36,10 +36,12 @@ final: $(B)/final.gds
 # A stage reruns when the hash of its inputs and settings changes, not when a date does:
 # the stamp is rewritten only if its text differs. Paths inside the build folder are written
 # relative to it, so that a copied folder keeps its stamps.
+# make signoff runs the base's and the ECO's make side by side, and both walk the base's
+# stamps, so each writes its new stamp under a name of its own and moves it in at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | sed 's|  $(B)/|  |'; $(foreach v,$(2),echo '$(v)=$($(v))';) } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1) | sed 's|  $(B)/|  |'; $(foreach v,$(2),echo '$(v)=$($(v))';) } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 KIT_LIBS := $(SLOW_LIB) $(MACRO_SLOW_LIBS)
@@ -179,22 +181,29 @@ signoff:
 	echo "==== ECO revision (chdec_eco)"; tail -60 $(B)/logs/eco_signoff.log; \
 	exit $$status
 
-# The hand-off views read the final database, so they wait for it under make -j.
-base_signoff: final .WAIT handoff_views
-	@mkdir -p $(B)/own; rm -f $(B)/own/*; \
-	for check in $(OWN_CHECKS); do \
+# A revision's sign-off: the command judges the final database while the project's own
+# checks run beside it, each into its own log under FOLDER/own. Every check runs even after
+# one fails, and the target fails if any did. Arguments: folder, checks, command.
+define signoff_with_checks
+	@mkdir -p $(1)/own; rm -f $(1)/own/*; \
+	for check in $(2); do \
 	  name=$${check%%:*}; command=$${check#*:}; \
-	  ( $$(echo $$command | tr @ ' ') > $(B)/own/$$name.log 2>&1; echo $$? > $(B)/own/$$name.status ) & \
+	  ( $$(echo $$command | tr @ ' ') > $(1)/own/$$name.log 2>&1; echo $$? > $(1)/own/$$name.status ) & \
 	done; \
 	status=0; \
-	signoff run signoff/chdec.toml --record -j $(SIGNOFF_JOBS) -D flow_build=$(FLOW_BUILD) || status=1; \
+	$(3) || status=1; \
 	wait; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(2); do \
 	  name=$${check%%:*}; \
-	  echo "== $$name"; tail -5 $(B)/own/$$name.log; \
-	  [ "$$(cat $(B)/own/$$name.status 2>/dev/null)" = 0 ] || { echo "$$name: FAIL"; status=1; }; \
+	  echo "== $$name"; tail -5 $(1)/own/$$name.log; \
+	  [ "$$(cat $(1)/own/$$name.status 2>/dev/null)" = 0 ] || { echo "$$name: FAIL"; status=1; }; \
 	done; \
 	exit $$status
+endef
+
+# The hand-off views read the final database, so they wait for it under make -j.
+base_signoff: final .WAIT handoff_views
+	$(call signoff_with_checks,$(B),$(OWN_CHECKS),signoff run signoff/chdec.toml --record -j $(SIGNOFF_JOBS) -D flow_build=$(FLOW_BUILD))
 
 flow-settings:
 	@$(foreach v,DIE_WIDTH DIE_HEIGHT KEEPOUT_FRACTION KEEPOUT_CENTER_X KEEPOUT_CENTER_Y KEEPOUT_LAYERS \
