@@ -121,11 +121,11 @@ Pictures in ``img/`` are the flow's own, scaled by ``tools/picture.py`` (``klayo
      - ``09_margins_and_trunk.rst``
    * - 10
      - e1019a7 to global route, e1c8a62 from the detailed route on (clean checkout)
-     - in progress: route repair with a 0.12 ns hold margin (329 hold buffers, 2,430 nets routed again); not signed off
-     - +0.180 at global route
-     - 0 at global route
-     - -0.034 fast before the repair; after it not yet extracted
+     - GDS, hand-off views and full sign-off of both revisions (base SIGNOFF OPEN, ECO SIGNOFF FAIL at -0.174 ns setup and 15 bench runs)
+     - +0.102
      - 0
-     - 0 router markers before the repair
+     - -0.0196 fast (2 endpoints)
+     - 0
+     - 0 router markers, 0 in the KLayout deck
      - as run 09 at placement
      - ``10_route_hold_margin.rst``

@@ -2,16 +2,33 @@ name,figure,value
 chdec,bench_first_pass_cycles,523
 chdec,bench_list_cycles,2308
 chdec,bench_slot_cycles,55647
-chdec,cell_area_um2,1.26281e+06
+chdec,cell_area_um2,1.26841e+06
 chdec,core_area_um2,4.20836e+06
 chdec,die_area_um2,4.29818e+06
 chdec,excepted_endpoints,1040
 chdec,exceptions,10
-chdec,hold_slack_ns,-0.019096
+chdec,hold_slack_ns,-0.019601
 chdec,max_delays_ns,7.5
 chdec,period_ns,7.518
-chdec,power_mw,80.4623
-chdec,setup_slack_ns,0.209739
+chdec,power_mw,80.527
+chdec,setup_slack_ns,0.101621
 chdec,synth_cells,76534
 chdec,timed_endpoints,41762
-chdec,wire_length_um,4.38925e+06
+chdec,wire_length_um,4.39344e+06
+chdec_eco,bench_first_pass_cycles,523
+chdec_eco,bench_list_cycles,2308
+chdec_eco,bench_slot_cycles,55647
+chdec_eco,cell_area_um2,1.26968e+06
+chdec_eco,core_area_um2,4.20836e+06
+chdec_eco,die_area_um2,4.29818e+06
+chdec_eco,eco_cells,134
+chdec_eco,excepted_endpoints,1072
+chdec_eco,exceptions,10
+chdec_eco,hold_slack_ns,-0.020162
+chdec_eco,max_delays_ns,7.5
+chdec_eco,period_ns,7.518
+chdec_eco,power_mw,80.5414
+chdec_eco,setup_slack_ns,-0.174493
+chdec_eco,synth_cells,76557
+chdec_eco,timed_endpoints,41818
+chdec_eco,wire_length_um,4.41997e+06
