@@ -608,7 +608,7 @@ At a fixed threshold a refused candidate is thus never followed by an accepted o
 It then takes as long as a frame with no CRC pass, so the latency targets stand.
 With penalties of 6 bits, any threshold from 63 up, the reset value among them, gives exactly the base revision's decoding.
 
-The RTL patch adds the register to the configuration bank of ``u_regs`` and the comparison in front of ``accept_q`` in each traceback, and carries the threshold to the units through a port of ``chdec_lvu``.
+The RTL patch adds the register to the configuration bank of ``u_regs`` and the comparison on the enable of ``accept_q`` in each traceback, off the path of the CRC verdict, and carries the threshold to the units through a port of ``chdec_lvu``.
 
 - The threshold takes 8 flip-flops (reset 255) on the bank's gated clock.
 - The base netlist has no flip-flops for bits 3 and 7 of the held write data, because nothing in the base revision reads them. The ECO adds both on ``reg_clk``, beside the other hold flip-flops, so it adds 10 flip-flops in all.

@@ -115,11 +115,13 @@
    (* keep *) output logic accept_q,
    output logic         crc_seen,
    output logic         next_present,
-@@ -244,13 +245,18 @@
+@@ -244,12 +245,19 @@
    // ACCEPTANCE
    // accept_q keeps its name, and the CRC verdict sits right in front of it,
    // so a stricter acceptance rule changes this register's input cone alone.
-+  // Rank 0 has penalty 0, so the threshold never refuses it.
++  // Rank 0 has penalty 0, so the threshold never refuses it. The comparison
++  // gates the enable and stays off the CRC path: a refused candidate leaves
++  // accept_q low, as it already is, because the search ends at an acceptance.
 +  logic penalty_allowed;
 +
 +  assign penalty_allowed = {2'b00, cand_penalty_q} <= accept_threshold;
@@ -129,9 +131,8 @@
        accept_q <= 1'b0;
      end else if (frame_start) begin
        accept_q <= 1'b0;
-     end else if (last) begin
--      accept_q <= crc_pass;
-+      accept_q <= crc_pass && penalty_allowed;
+-    end else if (last) begin
++    end else if (last && penalty_allowed) begin
+       accept_q <= crc_pass;
      end
    end
- 
