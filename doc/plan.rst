@@ -581,11 +581,19 @@ The repairs therefore keep this much setup in hand:
    * - Route repair, hold at the fast corner
      - 0.12 ns
      - run 09's SRAM data inputs lost 0.061 ns from the repair's view to the final extraction, and the sign-off read 9 ps less again
+   * - Timing ECO, hold at the fast corner
+     - 0.05 ns
+     - judged on a fresh extraction, which read 9 ps more than the sign-off in run 09
+   * - Timing ECO, SRAM input slew at the slow corner
+     - 0.50 ns
+     - 15% inside the SRAMs' own limit of 0.595 ns
 
 - Every flow session also holds data nets to 1.0 ns of slew, against the 2.5 ns that Liberty allows at the slow corner, so no small gate is left on a long net.
 - The route repair holds slew and capacitance 15% inside their limits, once before its timing repairs and once after them, since the delay cells and buffers that those add drive SRAM inputs whose own slew limit is 0.595 ns.
 - Detailed routing starts only with no overflow and setup met at global route.
 - A route repair is judged by timing on the changed nets' estimated wires, and in the end by the sign-off's figure.
+- Placement estimates read the SRAM data nets about 0.17 ns better in hold and up to 0.2 ns lower in slew than their extracted routes (run 11, before the route repair). A net that the route repair touches is timed on its estimate, so its margins do not hold there, and in runs 09 and 10 two SRAM inputs passed the repair and failed sign-off.
+- The last stage (``timing_eco``) therefore reads a fresh extraction of the repaired route and puts one cell at each pin still short: a buffer where an SRAM input's slew is over 0.50 ns, and a delay cell where hold is under 0.05 ns and setup leaves 1 ns for it. Only the new cells are placed, and only their nets are routed again.
 
 Late change
 -----------

@@ -15,7 +15,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan scan grid global_place detail_place place_report scan_chains clock_tree \
-  global_route detail_route route_repair route final congestion_map handoff handoff_views signoff base_signoff flow-settings FORCE
+  global_route detail_route route_repair route timing_eco final congestion_map handoff handoff_views signoff base_signoff flow-settings FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -30,6 +30,7 @@ global_route: $(B)/9_global_route.odb
 detail_route: $(B)/11_route_repair.odb
 route_repair: $(B)/11_route_repair.odb
 route: route_repair
+timing_eco: $(B)/12_timing_eco.odb
 final: $(B)/final.gds
 
 # CONTENT STAMPS
@@ -84,7 +85,18 @@ $(B)/stamps/10_detail_route.sha: $(B)/9_global_route.odb FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/route_repair.tcl $(FLOW_SCRIPTS)/extract.tcl \
 	  $(LOAD_CORNERS),$(ROUTE_REPAIR_SETTINGS))
 
-$(B)/stamps/final.sha: $(B)/11_route_repair.odb FORCE
+$(B)/stamps/12_timing_eco.sha: $(B)/11_route_repair.odb FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS)/timing_eco_extract.tcl $(FLOW_SCRIPTS)/timing_eco.tcl $(FLOW_SCRIPTS)/eco_common.tcl \
+	  $(FLOW_SCRIPTS)/extract.tcl $(LOAD_CORNERS),$(TIMING_ECO_SETTINGS))
+
+# The route is extracted in one session and mended in the next.
+$(B)/12_timing_eco.odb: $(B)/stamps/12_timing_eco.sha
+	@mkdir -p $(B)/logs
+	$(OPENROAD) $(FLOW_SCRIPTS)/timing_eco_extract.tcl > $(B)/logs/12_timing_eco_extract.log 2>&1 \
+	  || { tail -20 $(B)/logs/12_timing_eco_extract.log; exit 1; }
+	$(OPENROAD) $(FLOW_SCRIPTS)/timing_eco.tcl > $(B)/logs/12_timing_eco.log 2>&1 || { tail -20 $(B)/logs/12_timing_eco.log; exit 1; }
+
+$(B)/stamps/final.sha: $(B)/12_timing_eco.odb FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/extract.tcl $(LOAD_CORNERS),FILL_CELLS RC_SLOW_FACTOR RC_FAST_FACTOR)
 
 $(B)/stamps/gds.sha: $(B)/final.odb FORCE

@@ -136,3 +136,70 @@ proc changed_nets {block records} {
   }
   return $nets
 }
+
+# INCREMENTAL ROUTE
+# Each given net is taken down and made again with the same name, type, rule and pins,
+# inside the global router's incremental window. The router learns of changes only from
+# the database's callbacks in that window, and a net made in an earlier session has no
+# global route at all: touching one pin, or taking out the wire, left 144 nets without
+# guides, which the detailed router then skipped without a marker. Taking the net down
+# also takes out its wire.
+proc release_nets {block nets} {
+  set wires 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      incr wires
+    }
+    set name [$net getName]
+    set type [$net getSigType]
+    set rule [$net getNonDefaultRule]
+    set pins [$net getITerms]
+    set terms [$net getBTerms]
+    foreach term $terms {
+      $term disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    if {$rule ne "NULL"} {
+      $net setNonDefaultRule $rule
+    }
+    foreach pin $pins {
+      $pin connect $net
+    }
+    foreach term $terms {
+      $term connect $net
+    }
+  }
+  return $wires
+}
+
+proc unguided_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc unrouted_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc router_markers {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set channel [open $path]
+  set markers [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $markers
+}

@@ -2,7 +2,7 @@ set ::two_corners 1
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(FLOW_SCRIPTS)/extract.tcl
-open_stage $build/11_route_repair.odb
+open_stage $build/12_timing_eco.odb
 
 set block [ord::get_db_block]
 

@@ -1,0 +1,212 @@
+set ::two_corners 1
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/open.tcl
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
+set_thread_count $::env(TIMING_ECO_THREADS)
+open_stage $build/11_route_repair.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# EXTRACTED TIMING
+# The route repair reads every net that it touches on placement estimates, which put hold
+# at the SRAM data inputs about 0.17 ns better and their slew about 0.2 ns lower than the
+# extracted route (run 11, before the repair). Two such pins therefore passed its margins
+# and failed sign-off. This stage reads the route's extraction from a fresh session, as the
+# final stage does, and changes nothing but single cells at the failing pins. The fill
+# comes out before the estimates, as in the route repair.
+remove_fillers
+estimate_parasitics -placement
+read_spef -corner slow $build/timing_eco/slow.spef
+read_spef -corner fast $build/timing_eco/fast.spef
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+set limit [expr {0.02 * [llength [$block getInsts]]}]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing] || $missing > $limit} {
+  puts $annotation
+  error "timing_eco: parasitics missing"
+}
+
+set records [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set records [$net getName] [net_record $net]
+  }
+}
+set old_cells {}
+foreach inst [$block getInsts] {
+  lappend old_cells $inst
+}
+
+proc pin_location {name} {
+  set pin [[ord::get_db_block] findITerm $name]
+  lassign [$pin getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc hold_endpoints {margin} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  return $endpoints
+}
+
+# The SRAMs' own input slew limit (0.595 ns at the slow corner) lies far below the 1.0 ns
+# that the repairs hold other data nets to, so their input pins are read one by one.
+proc macro_slews {bound} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL" || [[$term getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set name [$term getName]
+      set slew [get_property [get_pins $name] slew_max]
+      if {$slew > $bound} {
+        lappend pins [list $name $slew]
+      }
+    }
+  }
+  return $pins
+}
+
+set lines {}
+lappend lines "Extracted route of 11_route_repair.odb, flow mode"
+lappend lines "Hold at fast below [format %.3f $::env(TIMING_ECO_HOLD_MARGIN)] ns, before:"
+set hold_before [hold_endpoints $::env(TIMING_ECO_HOLD_MARGIN)]
+foreach endpoint $hold_before {
+  lappend lines [format "  %-60s %7.4f" {*}$endpoint]
+}
+lappend lines "SRAM input slew at slow above [format %.3f $::env(TIMING_ECO_MACRO_SLEW)] ns, before:"
+set slew_before [macro_slews $::env(TIMING_ECO_MACRO_SLEW)]
+foreach pin $slew_before {
+  lappend lines [format "  %-60s %7.4f" {*}$pin]
+}
+set count [expr {[llength $hold_before] + [llength $slew_before]}]
+if {$count > $::env(TIMING_ECO_MAX_CELLS)} {
+  error "timing_eco: $count pins to mend, more than $::env(TIMING_ECO_MAX_CELLS); the route repair has failed"
+}
+
+# SLEW
+# A buffer beside the SRAM pin takes the long wire's load off the weak driver.
+set index 0
+foreach pin $slew_before {
+  set name [lindex $pin 0]
+  insert_buffer -buffer_cell $::env(TIMING_ECO_BUFFER) -load_pins [get_pins $name] -location [pin_location $name] \
+    -buffer_name timing_eco_buffer_$index -net_name timing_eco_net_$index
+  lappend lines "  buffer timing_eco_buffer_$index at $name"
+  incr index
+}
+
+# HOLD
+# A delay cell goes in front of each endpoint still short of the margin, where setup leaves
+# room for it at the slow corner. Ports and endpoints without that room are listed only.
+# The resizer times each net that it changed on its placement estimate and keeps the
+# extraction everywhere else, so no estimate is run again after the extraction.
+set delays 0
+foreach endpoint [hold_endpoints $::env(TIMING_ECO_HOLD_MARGIN)] {
+  set name [lindex $endpoint 0]
+  set pins [get_pins -quiet $name]
+  if {$pins eq ""} {
+    lappend lines "  skipped $name: a port"
+    continue
+  }
+  set setup [get_property $pins slack_max]
+  if {$setup < $::env(TIMING_ECO_SETUP_ROOM)} {
+    lappend lines [format "  skipped %s: setup slack %.3f ns" $name $setup]
+    continue
+  }
+  insert_buffer -buffer_cell $::env(TIMING_ECO_HOLD_CELL) -load_pins $pins -location [pin_location $name] \
+    -buffer_name timing_eco_hold_$delays -net_name timing_eco_hold_net_$delays
+  lappend lines "  delay cell timing_eco_hold_$delays at $name"
+  incr delays
+}
+
+# PLACEMENT
+# Only the new cells are legalized, into the room that the fill left.
+set statuses {}
+foreach inst $old_cells {
+  lappend statuses $inst [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+connect_supplies
+detailed_placement
+foreach {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
+set failed [catch {check_placement -verbose} message]
+if {$failed} {
+  error "timing_eco: $message"
+}
+lappend lines "After the changes, new nets on placement estimates:"
+foreach endpoint $hold_before {
+  set name [lindex $endpoint 0]
+  if {[get_pins -quiet $name] ne ""} {
+    lappend lines [format "  %-60s hold %7.4f" $name [get_property [get_pins $name] slack_min]]
+  }
+}
+foreach pin $slew_before {
+  set name [lindex $pin 0]
+  lappend lines [format "  %-60s slew %7.4f" $name [get_property [get_pins $name] slew_max]]
+}
+
+# INCREMENTAL ROUTE
+set changed [changed_nets $block $records]
+global_route -start_incremental
+set released [release_nets $block $changed]
+global_route -end_incremental
+set unguided [unguided_nets $block]
+lappend lines "timing_eco: $index buffers, $delays delay cells, [llength $changed] nets changed, $released wires taken out"
+puts [lindex $lines end]
+if {$unguided} {
+  error "timing_eco: $unguided nets have no global route"
+}
+filler_placement $::env(FILL_CELLS)
+connect_supplies
+detailed_route -output_drc $build/reports/timing_eco_drc.rpt -verbose 1
+set markers [router_markers $build/reports/timing_eco_drc.rpt]
+
+# ANTENNAS
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  set before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set before [$net getName] [net_record $net]
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+  set again [changed_nets $block $before]
+  lappend lines "timing_eco: antenna round $round, [llength $again] nets changed, [release_nets $block $again] wires taken out"
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  connect_supplies
+  detailed_route -output_drc $build/reports/timing_eco_drc.rpt -verbose 1
+  set markers [router_markers $build/reports/timing_eco_drc.rpt]
+}
+set unrouted [unrouted_nets $block]
+if {$unrouted} {
+  error "timing_eco: $unrouted nets have no wire after detailed routing"
+}
+lappend lines "router violations: $markers"
+sta::redirect_string_begin
+check_antennas -verbose
+lappend lines [sta::redirect_string_end]
+
+set channel [open $build/reports/timing_eco.txt w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+
+save_stage $build/12_timing_eco.odb
