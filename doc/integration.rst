@@ -7,9 +7,13 @@ Soft frames from the equalizers enter at the west edge and decoded frames leave 
 The chip feeds the block's supply from TopMetal2, which is otherwise left to the chip.
 
 Every figure below names the run whose database it comes from.
-Run 08 is the current routed database of the base revision.
-It is not signed off. Setup at the slow corner misses by 0.855 ns on 53 endpoints, and two pins of one net are over the Liberty slew limit.
-Its timing views therefore describe a block that misses setup, and every figure will be taken again from the database that signs off.
+Run 11 is the current routed database of both revisions.
+Its ``make signoff`` built the base revision, made the ECO revision on the base's final database, wrote the views of both and signed both off side by side.
+A figure given for one revision only says which.
+
+The base revision's sign-off in run 11 found no fault in the design. Setup is met by 0.079 ns at the slow corner and hold by 0.004 ns at the fast corner, and IR drop, DRC and LVS pass.
+Its verdict was still FAIL, because two rows of the pending list no longer had a failure under them, so the block is not signed off yet.
+The ECO revision's sign-off had not finished when these notes were brought up to run 11. Its verdict, and the figures that only it gives, are marked below as not yet available.
 
 Hand-off views
 --------------
@@ -67,35 +71,46 @@ The views are written again whenever the content of the database, the layout, th
      - 1.32 V, -55 C
      - 0.89
 
-The port delays in the constraints refer to one register clock pin of each clock whose latency lies nearest the mean (``u_lvu0.u_survivor.read_word[217]/CLK`` for ``clk`` and ``u_regs.hold_address[0]/CLK`` for ``reg_clk`` in run 08), so they are read with the block's netlist and parasitics.
+The port delays in the constraints refer to one register clock pin of each clock whose latency lies nearest the mean, so they are read with the block's netlist and parasitics.
+In run 11 this is ``u_lvu0.u_survivor.read_word[217]/CLK`` for ``clk`` in both revisions, and for ``reg_clk`` it is ``u_regs.hold_address[0]/CLK`` in the base revision and ``u_reg_reset_sync.stage1/CLK`` in the ECO revision.
 The models carry the functional mode only. Scan shift is timed at the chip on the netlist, parasitics and ``chdec_shift.sdc``.
 
-The views of run 08 were written by ``make handoff`` on a copy of its final database and checked as follows.
+The views of run 11 were written by the hand-off step of ``make signoff`` from each revision's final database.
+We checked them with short Python scripts that read each file as text, or the layout as a stream. No view was read back into KLayout, OpenROAD or OpenSTA for run 11.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Check
-     - Run 08
+     - Run 11, base revision
+     - Run 11, ECO revision
    * - Layout
-     - read in KLayout
-     - one top cell ``chdec``, 2364.00 x 1818.18 um, the same bytes as the final layout
+     - stream parsed, top cells and the extent of every shape
+     - one top cell ``chdec``, every shape within 2364.00 x 1818.18 um, the same bytes as the final layout
+     - the same
    * - Abstract
-     - read in OpenROAD with the technology LEF
+     - parsed
      - 2364.00 x 1818.18 um, 170 pins (91 inputs, 77 outputs, VDD and VSS)
+     - the same file, byte for byte
    * - Timing models
-     - read in OpenSTA
+     - parsed
      - each 168 signal pins (7 buses), VDD and VSS as supply pins at 1.08, 1.20 and 1.32 V
+     - the same
    * - Netlists
-     - instances counted by master
-     - 90,377 instances (90,368 cells, 9 SRAMs) of 50 masters in both, VDD and VSS ports in ``chdec_pg.v`` only
+     - instances counted by master, supply connections counted
+     - 90,575 instances (90,566 cells, 9 SRAMs) of 52 masters in both, VDD and VSS ports in ``chdec_pg.v`` only, where every supply pin of every instance is connected
+     - 90,656 instances (90,647 cells, 9 SRAMs) of 52 masters, otherwise the same
    * - Parasitics
-     - headers, and every net's capacitance and every resistance compared with typical
-     - 89,826 nets in ns, pF and ohm. Slow is 1.110 and fast 0.890 times typical on every value, 790.7, 712.4 and 634.0 pF in all.
+     - headers, and every capacitance and resistance compared with typical
+     - 90,061 nets in ns, pF and ohm. Slow is 1.110 and fast 0.890 times typical on every value, 787.4, 709.4 and 631.4 pF in all.
+     - 90,138 nets, the same units and factors, 793.6, 714.9 and 636.3 pF in all
    * - Constraints
-     - read in OpenSTA with ``chdec.v`` and ``chdec_slow.spef``
-     - setup -0.865 ns, TNS -80.8 ns and hold +0.019 ns in ``func``, as in the flow's final timing, and setup +2.444 ns and hold +0.020 ns in ``shift``
+     - parsed
+     - the clocks, budgets, drivers and loads given under Clocks and Port budgets, in ``func`` and ``shift``. Not timed in OpenSTA.
+     - the same, with its own reference pin for ``reg_clk``
+
+Seven cells of both revisions were added by the flow's ``timing_eco`` stage after the route repair, a ``sg13g2_buf_4`` at five SRAM inputs and a ``sg13g2_dlygate4sd3_1`` at two.
 
 Outline and pins
 ----------------
@@ -110,7 +125,7 @@ The table gives pin centres along the edge in the order of the pins, from the lo
    * - Edge, layer
      - Ports, in order
      - Pins
-     - Run 08 (um)
+     - Run 11 (um)
    * - west, Metal3
      - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - 20
@@ -136,6 +151,7 @@ The table gives pin centres along the edge in the order of the pins, from the lo
      - 35
      - x 462.72 to 544.32
 
+The final layouts of both revisions in run 11 have exactly these pins.
 The ports themselves are specified in "Chlef-CHDEC interface", section Ports.
 
 Supply
@@ -151,7 +167,7 @@ The supply pins are the block's TopMetal1 straps, 4.0 um wide and running the fu
    * - Pin
      - Layer
      - Straps
-     - Run 08, left edges (um)
+     - Run 11, left edges (um)
    * - VSS
      - TopMetal1
      - 31 at a 75.6 um pitch
@@ -168,31 +184,32 @@ Layers
    :header-rows: 1
 
    * - Layer
-     - Use in the block, run 08
+     - Use in the block, run 11, base revision
      - Abstract
    * - Metal1
      - standard-cell rails and pins
      - obstructed, except over the keep-out
    * - Metal2
-     - signals (1,649.6 mm), north pins and SRAM signal pins
+     - signals (1,639.5 mm), north pins and SRAM signal pins
      - obstructed, except over the keep-out
    * - Metal3
-     - signals (2,221.3 mm) and west pins
+     - signals (2,215.9 mm) and west pins
      - obstructed, except over the keep-out
    * - Metal4
-     - signals (243.3 mm) and SRAM supply pins
+     - signals (249.4 mm) and SRAM supply pins
      - obstructed, except over the keep-out
    * - Metal5
-     - signals (284.8 mm) and supply straps across the survivor SRAMs
+     - signals (288.7 mm) and supply straps across the survivor SRAMs
      - obstructed over the whole block
    * - TopMetal1
      - supply straps, which are the supply pins
      - obstructed, with the VDD and VSS pins
    * - TopMetal2
-     - nothing
+     - nothing, and no shape in the layout of either revision
      - free for the chip
 
-The wire lengths are those of the run 08 sign-off.
+The wire lengths are those of the base revision's sign-off in run 11.
+Measured along the routes of its final layout, the ECO revision has 1,642.6, 2,229.8, 262.6 and 288.9 mm on Metal2 to Metal5.
 The obstructions end at x = 2355.68 um, the east side of the last VDD strap, so a strip of 8.32 um along the east edge is open on every layer. Nothing of the block lies there.
 
 Process-monitor keep-out
@@ -204,7 +221,7 @@ The keep-out for the chip's process monitor is a square hole in the block.
    :header-rows: 1
 
    * - Figure
-     - Run 08
+     - Run 11
    * - Position
      - x 691.68 to 1199.52 um, y 653.94 to 1164.24 um
    * - Size
@@ -214,8 +231,9 @@ The keep-out for the chip's process monitor is a square hole in the block.
    * - Blocked for the block
      - placement, Metal1 to Metal4
    * - Block layers above it
-     - TopMetal1 supply straps every 37.8 um, Metal5 wires of 48 nets (clock nets among them), 30.6 mm in all
+     - TopMetal1 supply straps every 37.8 um, and Metal5 wires of 46 nets (23 of them clock nets), with 23.4 mm of Metal5 inside the keep-out
 
+The figures hold for both revisions, read from their final layouts.
 The abstract leaves the keep-out open on Metal1 to Metal4, so the monitor's shapes and wires there meet no obstruction of the block.
 The outline of the abstract still covers the keep-out, so the chip's placement must let the monitor overlap it.
 The monitor can take its supply from the VDD and VSS straps that cross it.
@@ -231,23 +249,26 @@ Clocks
      - Period, ``func``
      - Period, ``shift``
      - Uncertainty, setup / hold
-     - Mean arrival at the registers, slow / typ / fast, run 08 sign-off
-     - Insertion at the pin, rising edge, min to max, slow / typ / fast, run 08 models
+     - Mean arrival at the registers, slow / typ / fast, run 11 sign-off
+     - Insertion at the pin, rising edge, min to max, slow / typ / fast, run 11 models
    * - ``clk``
      - 7.518 ns (133 MHz)
      - 40 ns
      - 0.225 / 0.05 ns
-     - 3.686 / 2.374 / 1.647 ns
-     - 3.03 to 4.27 / 1.93 to 2.76 / 1.29 to 1.88 ns
+     - 3.156 / 2.028 / 1.400 ns
+     - 2.66 to 3.82 / 1.72 to 2.47 / 1.16 to 1.68 ns
    * - ``reg_clk``
      - 40 ns (25 MHz)
      - 40 ns
      - 1.2 / 0.05 ns
-     - 0.399 / 0.253 / 0.173 ns
-     - 0.33 to 0.34 / 0.21 to 0.22 / 0.15 ns
+     - 0.329 / 0.209 / 0.142 ns
+     - 0.27 to 0.28 / 0.17 to 0.18 / 0.12 to 0.13 ns
 
-- The two clocks are asynchronous, and ``reg_clk`` must be slower than ``clk``, because the register port's handshake assumes it.
-- Every register, clock gate and SRAM of the block is on one of the two trees, which start at the pins. The skew of ``clk`` across its registers was 1.215 ns at the slow corner in the run 08 sign-off.
+The arrivals are the base revision's. The ECO revision's arrivals from the run 11 sign-off are not yet available.
+Its models give the same insertion as the base's to within 0.001 ns, and the project's clock check (``tools/check_clocks``) of run 11 gives the same mean ``clk`` latency at the slow corner in both revisions, 3.285 ns over the registers other than the survivor word registers. For ``reg_clk`` it gives 0.346 ns in the base revision and 0.348 ns in the ECO revision.
+
+- The two clocks are asynchronous. The register port's handshake needs a ``reg_clk`` period of at least 1.5 ``clk`` periods ("Chlef-CHDEC interface", section Register port).
+- Every register, clock gate and SRAM of the block is on one of the two trees, which start at the pins. The base revision's sign-off in run 11 gives 1.135 ns of skew on ``clk`` across its registers. Without the 512 survivor word registers, which are clocked late by design, the same check gives 0.703 ns at the slow corner in run 11.
 - The constraints assume a ``sg13g2_buf_8`` driving each clock pin. The models leave that driver out, and their arcs count from the edge at the clock pin, with the tree inside them.
 - The chip's tree must take ``clk`` and ``reg_clk`` as sinks with the insertion above, so that the chip's registers on either side of a port are clocked together with the block's registers.
 
@@ -332,39 +353,41 @@ In ``shift`` every budget is 16.0 / 0.0 ns, and ``rst_n`` and ``reg_rst_n`` are 
 Inputs are driven by a ``sg13g2_buf_4`` in the constraints.
 ``scan_en`` and ``test_mode`` are held constant in both modes, so they have no arcs in the models.
 In the base revision ``reg_wdata`` bits 3, 7 and 14 to 31 are not read, and ``reg_rdata`` bits 16 to 31 are always 0, so they have no arcs either.
+The ECO revision also reads bits 3 and 7 into ACCEPT_THRESHOLD, and its models of run 11 have arcs on them.
 
 The models give the block's side of these budgets at the clock pin.
-Because the tree inside takes 3.0 to 4.3 ns at the slow corner, the inputs on ``clk`` need about 2.6 ns of hold at the pin, which is met when the chip clocks its side at the block's mean arrival.
+Because the tree inside takes 2.66 to 3.82 ns at the slow corner, the inputs on ``clk`` need up to 2.42 ns of hold at the pin, which is met when the chip clocks its side at the block's mean arrival.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface, run 08 models
+   * - Interface, run 11 models, base revision
      - Setup at the pin, slow / typ / fast (ns)
      - Hold at the pin, slow / typ / fast (ns)
      - Clock to output at the load, slow / typ / fast (ns)
    * - Soft input
-     - 0.23 / -0.01 / -0.14
-     - 2.60 / 1.72 / 1.24
-     - 4.66 to 4.77 / 2.98 to 3.06 / 2.04 to 2.08
+     - 0.40 / 0.15 / 0.01
+     - 2.39 / 1.57 / 1.11
+     - 4.49 to 4.53 / 2.85 to 2.88 / 1.94 to 1.95
    * - Framer
-     - -0.67 / -0.59 / -0.50
-     - 2.59 / 1.70 / 1.21
-     - 4.19 to 4.62 / 2.68 to 2.93 / 1.84 to 1.98
+     - -0.55 / -0.47 / -0.39
+     - 2.05 / 1.35 / 0.96
+     - 4.32 to 4.69 / 2.74 to 2.96 / 1.87 to 2.00
    * - Register port
-     - 1.61 / 0.96 / 0.61
-     - -0.16 / -0.09 / -0.05
-     - 0.81 to 1.04 / 0.52 to 0.65 / 0.35 to 0.43
+     - 1.63 / 0.98 / 0.63
+     - -0.23 / -0.13 / -0.08
+     - 0.76 to 0.98 / 0.48 to 0.61 / 0.33 to 0.40
    * - Core scan chains
-     - -1.31 / -0.94 / -0.75
-     - 2.46 / 1.67 / 1.21
-     - 3.90 to 4.49 / 2.52 to 2.87 / 1.75 to 1.96
+     - -1.81 / -1.21 / -0.86
+     - 2.42 / 1.59 / 1.13
+     - 3.38 to 4.14 / 2.20 to 2.65 / 1.53 to 1.82
    * - Register-port scan chain
-     - 0.38 / 0.20 / 0.11
-     - -0.23 / -0.12 / -0.06
-     - 0.90 to 0.92 / 0.58 to 0.59 / 0.40
+     - 0.52 / 0.29 / 0.18
+     - -0.36 / -0.21 / -0.12
+     - 0.85 to 0.90 / 0.56 to 0.58 / 0.39 to 0.41
 
-Setup and hold are the largest over the interface's inputs. Clock to output is the range over its outputs at the load in the budget table.
+Setup and hold are the largest over the interface's inputs and both edges. Clock to output is the range over its outputs and both edges at the load in the budget table.
+The ECO revision's models of run 11 lie within 0.015 ns of these figures, except setup at the register port, which is 1.69 / 1.02 / 0.65 ns.
 
 Resets
 ------
@@ -386,29 +409,34 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop on one of nine chains, stitched in placement order.
+The chains of the ECO revision differ from the base's, because its new flip-flops joined two of them.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flip-flops each, run 08
+     - Flip-flops each, run 11, base revision
+     - Flip-flops each, run 11, ECO revision
      - In, out
    * - 0 to 7
      - ``clk``
      - 889
+     - 889, but 897 on chain 6
      - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
    * - 8
      - ``reg_clk``
      - 43
+     - 45
      - ``scan_in[8]``, ``scan_out[8]``
 
-- Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 25 MHz. A full load takes 889 shift cycles.
+- Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 25 MHz. A full load takes 889 shift cycles in the base revision and 897 in the ECO revision.
+- The chains hold all 7,155 flip-flops of the base revision and all 7,165 of the ECO revision. The shift simulation through every chain passed on both netlists of run 11.
 - In shift the clock gates are open, the reset synchronizers are bypassed, and ``rst_n`` and ``reg_rst_n`` must be held high.
 - Each chain ends on a flip-flop with a reset, so every ``scan_out`` is known once a reset has been asserted.
 - The nine SRAMs are not on the chains. Their test pins are tied off inside the block.
 - Only ``func`` and ``shift`` are timed. Capture (``scan_en`` at 0, ``test_mode`` at 1) has no constraints of its own.
-- In run 08 ``scan_in[8]`` drives its first flip-flop without a port buffer. A buffer on every scan input is in the flow and not yet routed.
+- Every scan input drives a ``sg13g2_buf_4`` port buffer ahead of its chain. In the run 11 netlists of both revisions ``scan_in[8]`` drives its buffer (``scan_in_buffer_8``) directly, while ``scan_in[0]``, ``scan_in[1]``, ``scan_in[2]`` and ``scan_in[4]`` pass a hold delay cell (``sg13g2_dlygate4sd3_1``) first.
 
 Power and IR drop
 -----------------
@@ -417,26 +445,35 @@ Power and IR drop
    :header-rows: 1
 
    * - Figure
-     - Run 08 sign-off
+     - Run 11 sign-off, base revision
+     - Run 11 sign-off, ECO revision
    * - Power on the workload run, typical corner (1.20 V, 25 C)
-     - 83.0 mW
+     - 80.5 mW
+     - 80.5 mW, from the log of the IR analysis
    * - Internal, switching, leakage
-     - 66.2, 16.8, 0.02 mW
+     - 64.2, 16.3, 0.02 mW
+     - not yet available from run 11
    * - Clock network, registers, logic, SRAMs
-     - 38.8, 26.0, 5.8, 12.4 mW
-   * - Mean supply current at 1.20 V
-     - 69.2 mA
+     - 36.1, 26.0, 6.0, 12.4 mW
+     - not yet available from run 11
+   * - Mean supply current at 1.20 V (power divided by the voltage)
+     - 67.1 mA
+     - 67.1 mA
    * - Workload length and energy
-     - 423.2 us, 35.1 uJ
+     - 423.2 us, 34.1 uJ
+     - not yet available from run 11
    * - Static IR drop, worst, VDD
-     - 2.05 mV (0.17%)
+     - 1.82 mV (0.15%)
+     - 1.82 mV (0.15%)
    * - Static IR drop, worst, VSS
-     - 3.19 mV (0.27%)
+     - 2.29 mV (0.19%)
+     - 2.30 mV (0.19%)
 
 The workload is the testbench's sustained run of 48 full-rate frames with eight candidates each, and its activity is annotated on the routed netlist with typical parasitics.
+The activity comes from a simulation without cell delays, so glitch power is left out.
 The drop was computed at that power with the supply held ideal at the TopMetal1 pins.
 The specification allows 3% per rail, and the chip's drop up to these pins adds to the block's.
-With the run 08 figures the chip's grid has 2.83% on VDD and 2.73% on VSS left at the block's pins (33.9 and 32.8 mV at 1.20 V).
+With the run 11 figures the chip's grid has 2.85% on VDD and 2.81% on VSS left at the block's pins (34.2 and 33.7 mV at 1.20 V), in either revision.
 
 Registers
 ---------
@@ -466,13 +503,19 @@ Both revisions are delivered. The ECO revision adds the stricter candidate rule 
      - that of the base revision, beat for beat, because a penalty is 6 bits wide
    * - Outline, pins, supply pins, keep-out, SRAMs, clock tree, grid
      - as above
-     - the same, as the ECO adds or moves at most 200 cells
-   * - Scan chains
+     - the same, as the ECO adds or moves at most 200 cells. In run 11 the two abstracts are identical, and the final layouts have the same pins, keep-out and SRAM placements.
+   * - Instances in the netlist, run 11
+     - 90,575
+     - 90,656
+   * - Scan chains, run 11
      - as above
-     - the new flip-flops join existing chains on existing clock leaves, so some chains grow
+     - the 10 new flip-flops join existing chains on existing clock leaves, so chain 6 has 897 and chain 8 has 45
+   * - Timing models, run 11
+     - as in Port budgets
+     - arcs on ``reg_wdata`` bits 3 and 7 too, setup at the register port 1.69 / 1.02 / 0.65 ns, and ``reg_clk`` budgets referred to ``u_reg_reset_sync.stage1/CLK``
    * - Views and figures
-     - ``make handoff``, run 08
-     - ``make handoff`` with the ECO's build folder, from the ECO's run
+     - ``make handoff``, run 11
+     - ``make handoff`` with the ECO's build folder, run 11
 
 A chip laid out for one revision takes the other without a change to its floorplan, pins, supply or clocking.
 The layout, netlists, parasitics, timing models and constraints are exchanged together, because they describe one database.

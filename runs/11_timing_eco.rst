@@ -66,10 +66,52 @@ The ECO's bench passed on the patched RTL before the run (``eco_threshold``, ``e
 ECO run on run 11's base: 124 cells copied, 10 registers added, 10 endpoints changed.
 Its repair, with the base locked and on placement estimates, read -1.147 ns before and +0.044 ns after at slow (``u_lvu0`` ``accept_q``), with 7 repair cells, 5 of them hold delay cells.
 
-Results so far
---------------
+Results
+-------
 
 Up to global route every figure equals runs 09 and 10 (placement +0.353 ns, tree mean 3.398 ns, global route +0.180 ns with no overflow and 5,705,899 um of wire), and the detailed route and route repair read exactly run 10's figures (``before slow max -0.165, fast min -0.034``; 7 clock repeaters, 2,430 nets changed; 0 router violations).
+
+Base sign-off
+-------------
+
+``make signoff`` signed off the base with ``signoff run signoff/chdec.toml --record`` (at 71e8c25, with run 10's pending rows):
+
+.. code-block:: text
+
+    FAIL  electrical   19 of 20 items passed, 543 s
+            fail pending/*: nothing fails under the pending row chdec:electrical:*: remove the row
+    FAIL  slack        42 of 43 items passed, 554 s
+            fail pending/hold/*: nothing fails under the pending row chdec:slack:hold/*: remove the row
+    PASS  drc          3 of 3 items passed, 5054 s
+    SIGNOFF FAIL chdec (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check of the design passed. The two groups failed only on the pending rows of run 10's misses, under which nothing failed any more, and those rows were then removed (d6fa9f6).
+The project's own checks passed: ``tools/xcheck`` 12 of 12 on RTL and netlist, ``tools/check_floorplan`` and ``tools/check_scan`` 0 failed, ``tools/check_clocks`` all passed (``clk`` mean 3.285 ns and skew 0.703 ns at slow, word registers 0.509 to 0.908 ns late, ``reg_clk`` 0.346 ns and 0.014 ns), ``tools/scan_shift`` PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 10 base
+     - Run 11 base
+   * - Setup at slow, func
+     - +0.102 ns
+     - +0.079 ns (``u_lvu0.u_traceback.predecessor[2]`` to ``offer_penalty_q[5]``)
+   * - Hold at fast, func and shift
+     - -0.0196 ns, 2 endpoints
+     - +0.0043 ns (``scan_in[3]`` to ``u_rx.frame_confidence[2]``); the SRAM data inputs are no longer among the worst
+   * - Slew over a limit
+     - 1 pin, 0.602 ns at ``A_DIN[40]``
+     - none
+   * - Power on the workload; wire; IR drop
+     - 80.53 mW; 4.393 m
+     - 80.53 mW; 4.394 m; 0.191% (2.29 mV)
+   * - DRC, LVS, mutants, gate-level simulation, equivalence
+     - pass
+     - pass (mutants 90% of all, 90% of control)
+
+The final stage read hold +0.055 ns at fast in the flow's own view, and the sign-off +0.0043 ns on a path from a scan input port into a functional register's scan input.
+How the flow times that port path against the sign-off's modes was not read in this run, so the 4 ps are thin and their cause is open.
 
 .. image:: img/run11_final.png
 
@@ -84,3 +126,41 @@ Room for the late change (``make eco_room`` on the base's final database, 20 um 
 
 Both acceptance registers lie below 60% local density, but ``u_lvu1``'s leaf has no free slot, and 7 of the configuration bank's 16 registers lie above 60% (up to 79.2% around ``max_rank[1]``).
 The plan's room for the change (below about 60% and one free slot on each leaf) is therefore not met there. The ECO placed its cells all the same, and put its new flip-flops on the nearest leaves with room.
+
+Release run of the base
+-----------------------
+
+With the stale rows removed (d6fa9f6), ``signoff run signoff/chdec.toml --release -j 7 -D flow_build=build/chdec --out build/signoff/chdec_release`` judged the same build:
+
+.. code-block:: text
+
+    PASS  electrical   19 of 19 items passed, 470 s
+    PASS  slack        42 of 42 items passed, 474 s
+    PASS  drc          3 of 3 items passed, 1816 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 1982 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS chdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+ECO sign-off
+------------
+
+``signoff run signoff/chdec_eco.toml --record`` ran beside the base's from ``make signoff``.
+Its setup is met, +0.077 ns at slow (the base's traceback path, ``predecessor[2]`` to ``offer_penalty_q[5]``, is again the worst), and hold +0.0043 ns at fast, the base's scan input path. ``accept_q`` is no longer the worst endpoint.
+Electrical, slack, frozen, LVS, gate-level simulation, equivalence and mutants passed; design fails on the bench count (15 runs against the locked 12, an open row), and slack and electrical failed on run 10's pending rows, removed in d6fa9f6.
+Its DRC and verdict had not ended when this record was written. The project's own checks passed (``check_clocks``: ``clk`` mean 3.285 ns, skew 0.705 ns, word registers 0.509 to 0.907 ns; ``reg_clk`` 0.348 ns, 0.015 ns; ``check_scan`` and ``scan_shift`` on every chain, chain 6 now 897 and chain 8 45 flip-flops).
+
+The ECO itself: 124 cells copied, 2 port buffers and 10 registers added, 10 register inputs rewired, 68 dead cells removed; 136 new cells placed (largest move 35.4 um), 294 nets changed, 0 router violations, 6 antenna diodes.
+Of the 10 new flip-flops, 4 went on leaves with room and 6 on the bank clock's net above its leaves, because each bank leaf had one free slot.
+
+.. image:: img/run11e_eco_cells.png
+
+.. image:: img/run11e_eco_bank.png
+
+Not done
+--------
+
+- The ECO revision's release run, since its bench count stays open and ``--release`` allows nothing open; the v1.0 tag.
+- Why the sign-off reads the scan input path's hold at +0.0043 ns where the flow reads +0.055 ns at the worst endpoint.
+- More room around the configuration bank and on ``u_lvu1``'s acceptance leaf; it needs a placement change and a full rebuild.

@@ -129,3 +129,13 @@ Pictures in ``img/`` are the flow's own, scaled by ``tools/picture.py`` (``klayo
      - 0 router markers, 0 in the KLayout deck
      - as run 09 at placement
      - ``10_route_hold_margin.rst``
+   * - 11
+     - ae5e003 to the route repair, 71e8c25 from the timing ECO stage on (fresh build folder)
+     - GDS, hand-off views and sign-off of both revisions; base SIGNOFF PASS in its release run after stale pending rows were removed; ECO open on its bench count
+     - +0.079 (ECO +0.077)
+     - 0
+     - +0.0043 fast
+     - 0
+     - 0 router markers, 0 in the KLayout deck
+     - 90,566 placed / 50.1% (sign-off)
+     - ``11_timing_eco.rst``
