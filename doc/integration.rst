@@ -13,7 +13,7 @@ A figure given for one revision only says which.
 
 The base revision's sign-off in run 11 found no fault in the design. Setup is met by 0.079 ns at the slow corner and hold by 0.004 ns at the fast corner, and IR drop, DRC and LVS pass.
 Its verdict was still FAIL, because two rows of the pending list no longer had a failure under them, so the block is not signed off yet.
-The ECO revision's sign-off had not finished when these notes were brought up to run 11. Its verdict, and the figures that only it gives, are marked below as not yet available.
+The ECO revision's sign-off had not finished when these notes were brought up to run 11, so the figures that only it gives are marked below as not yet available. Its verdict is in the run 11 record.
 
 Hand-off views
 --------------

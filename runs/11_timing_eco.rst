@@ -149,7 +149,13 @@ ECO sign-off
 ``signoff run signoff/chdec_eco.toml --record`` ran beside the base's from ``make signoff``.
 Its setup is met, +0.077 ns at slow (the base's traceback path, ``predecessor[2]`` to ``offer_penalty_q[5]``, is again the worst), and hold +0.0043 ns at fast, the base's scan input path. ``accept_q`` is no longer the worst endpoint.
 Electrical, slack, frozen, LVS, gate-level simulation, equivalence and mutants passed; design fails on the bench count (15 runs against the locked 12, an open row), and slack and electrical failed on run 10's pending rows, removed in d6fa9f6.
-Its DRC and verdict had not ended when this record was written. The project's own checks passed (``check_clocks``: ``clk`` mean 3.285 ns, skew 0.705 ns, word registers 0.509 to 0.907 ns; ``reg_clk`` 0.348 ns, 0.015 ns; ``check_scan`` and ``scan_shift`` on every chain, chain 6 now 897 and chain 8 45 flip-flops).
+Its DRC passed (5,482 s) and its verdict was:
+
+.. code-block:: text
+
+    SIGNOFF FAIL chdec_eco (not signed off): 27 passed; failed: slack, electrical; open: design; not applicable: rebuilt, levels, faults, record
+
+Its goal figure ``eco_cells`` reads 143 (143 added, 0 moved, at most 200), power 80.55 mW and IR drop 0.191%. ``runs/signoff.csv`` holds both revisions' rows from this run. The project's own checks passed (``check_clocks``: ``clk`` mean 3.285 ns, skew 0.705 ns, word registers 0.509 to 0.907 ns; ``reg_clk`` 0.348 ns, 0.015 ns; ``check_scan`` and ``scan_shift`` on every chain, chain 6 now 897 and chain 8 45 flip-flops).
 
 The ECO itself: 124 cells copied, 2 port buffers and 10 registers added, 10 register inputs rewired, 68 dead cells removed; 136 new cells placed (largest move 35.4 um), 294 nets changed, 0 router violations, 6 antenna diodes.
 Of the 10 new flip-flops, 4 went on leaves with room and 6 on the bank clock's net above its leaves, because each bank leaf had one free slot.

@@ -6,7 +6,7 @@ It is one flat level, `chdec`, on IHP SG13G2 at 133 MHz, with nine SRAMs, and is
 
 <img src="runs/img/run11_final.png" alt="Routed layout, run 11" width="360">
 
-**Status: the base revision `chdec` is signed off (SIGNOFF PASS, release run, run 11); the ECO revision `chdec_eco` is not signed off.** Run 11 (`runs/11_timing_eco.rst`) is one `make signoff` in a fresh build folder: synthesis to the route repair at ae5e003 and from the timing ECO stage on at 71e8c25 (no input of the earlier stages changed between the two). Its base sign-off printed SIGNOFF FAIL only because two pending rows of run 10 had nothing left under them. With those rows removed, `signoff run signoff/chdec.toml --release` on the same build gave **SIGNOFF PASS chdec: 30 passed**. The ECO revision passes its timing, electrical, frozen, LVS and gate-level checks and stays open on one locked limit: its bench has 15 runs where the lock allows 12. Its DRC and verdict had not ended when this README was written, and its release run was not started. The figures below come from run 11. RTL is frozen at tag `rtl-freeze`; the RTL has not changed since commit 7f705c5.
+**Status: the base revision `chdec` is signed off (SIGNOFF PASS, release run, run 11); the ECO revision `chdec_eco` is not signed off.** Run 11 (`runs/11_timing_eco.rst`) is one `make signoff` in a fresh build folder: synthesis to the route repair at ae5e003 and from the timing ECO stage on at 71e8c25 (no input of the earlier stages changed between the two). Its base sign-off printed SIGNOFF FAIL only because two pending rows of run 10 had nothing left under them. With those rows removed, `signoff run signoff/chdec.toml --release` on the same build gave **SIGNOFF PASS chdec: 30 passed**. The ECO revision passes its timing, electrical, frozen, LVS and gate-level checks and stays open on one locked limit: its bench has 15 runs where the lock allows 12. Its `make signoff` verdict was SIGNOFF FAIL, on that open row and on run 10's pending rows for slack and electrical, under which nothing failed; its release run was not started. The figures below come from run 11. RTL is frozen at tag `rtl-freeze`; the RTL has not changed since commit 7f705c5.
 
 ## Targets and results
 
@@ -24,10 +24,10 @@ It is one flat level, `chdec`, on IHP SG13G2 at 133 MHz, with nine SRAMs, and is
 | Slew, capacitance, port buffers | Liberty limits, a buffer at each port | met; every port buffered | met | sign-off |
 | Clock budget (`doc/plan.rst`) | `clk` mean at most 3.75 ns, skew 0.9 ns, word registers within 1.2 ns; `reg_clk` at most 1.0 ns, skew 0.1 ns | 3.285 ns, 0.703 ns, 0.509 to 0.908 ns; 0.346 ns, 0.014 ns | 3.285 ns, 0.705 ns, 0.509 to 0.907 ns; 0.348 ns, 0.015 ns | `tools/check_clocks` |
 | DRC, LVS, antennas | no violation | pass | pass | sign-off |
-| Static IR drop | 3% per rail | 0.191% (2.29 mV) | pass (2.30 mV on VSS, from its log) | sign-off |
-| Power, workload run | | 80.53 mW | 80.5 mW (from its IR log) | sign-off |
-| Cells | about 31,000 planned | 76,534 after synthesis, 90,566 placed | 124 copied, 10 flip-flops and 2 port buffers added, 136 placed (goal: at most 200 added or moved) | sign-off |
-| Mutants caught | 85% of all, 70% of control | 90%, 90% | pass | sign-off |
+| Static IR drop | 3% per rail | 0.191% (2.29 mV) | 0.191% (2.30 mV) | sign-off |
+| Power, workload run | | 80.53 mW | 80.55 mW | sign-off |
+| Cells | about 31,000 planned | 76,534 after synthesis, 90,566 placed | 143 added, 0 moved (at most 200) | sign-off |
+| Mutants caught | 85% of all, 70% of control | 90%, 90% | 90%, 95% | sign-off |
 | Bench runs | at most 12 (locked) | 12 | 15 (open) | sign-off |
 
 ## What is closed and what is open
