@@ -116,6 +116,16 @@ proc net_record {net} {
   return [lsort $pins]
 }
 
+proc net_records {block} {
+  set records [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set records [$net getName] [net_record $net]
+    }
+  }
+  return $records
+}
+
 proc read_records {path} {
   set records [dict create]
   set channel [open $path]
@@ -202,4 +212,24 @@ proc router_markers {path} {
   set markers [regexp -all -line {^\s*violation type} [read $channel]]
   close $channel
   return $markers
+}
+
+# ANTENNAS
+# Diodes go beside the gates of nets that break the ratio, in room freed from fill, and
+# those nets are routed again, for at most three rounds. Returns a line for each round.
+proc repair_antenna_rounds {block stage drc_report} {
+  set lines {}
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    set before [net_records $block]
+    remove_fillers
+    global_route -start_incremental
+    repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+    set again [changed_nets $block $before]
+    lappend lines "$stage: antenna round $round, [llength $again] nets changed, [release_nets $block $again] wires taken out"
+    global_route -end_incremental
+    filler_placement $::env(FILL_CELLS)
+    connect_supplies
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+  return $lines
 }

@@ -30,30 +30,15 @@ set markers [router_markers $eco/reports/eco_route_drc.rpt]
 puts "eco_route: $markers router violations"
 
 # ANTENNAS
-# Diodes go beside the gates of nets that break the ratio, in room freed from fill, and
-# those nets are routed again. The diodes then take the ECO's prefix.
+# The diodes take the ECO's prefix.
 array set present {}
 foreach inst [$block getInsts] {
   set present([$inst getName]) 1
 }
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  set before [dict create]
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set before [$net getName] [net_record $net]
-    }
-  }
-  remove_fillers
-  global_route -start_incremental
-  repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
-  set again [changed_nets $block $before]
-  puts "eco_route: antenna round $round, [llength $again] nets changed, [release_nets $block $again] wires taken out"
-  global_route -end_incremental
-  filler_placement $::env(FILL_CELLS)
-  connect_supplies
-  detailed_route -output_drc $eco/reports/eco_route_drc.rpt -verbose 1
-  set markers [router_markers $eco/reports/eco_route_drc.rpt]
+foreach line [repair_antenna_rounds $block eco_route $eco/reports/eco_route_drc.rpt] {
+  puts $line
 }
+set markers [router_markers $eco/reports/eco_route_drc.rpt]
 set diodes 0
 foreach inst [$block getInsts] {
   if {![info exists present([$inst getName])] && ![is_fill $inst]} {

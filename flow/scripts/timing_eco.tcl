@@ -6,7 +6,6 @@ set_thread_count $::env(TIMING_ECO_THREADS)
 open_stage $build/11_route_repair.odb
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -32,12 +31,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing] || $missi
   error "timing_eco: parasitics missing"
 }
 
-set records [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set records [$net getName] [net_record $net]
-  }
-}
+set records [net_records $block]
 set old_cells {}
 foreach inst [$block getInsts] {
   lappend old_cells $inst
@@ -177,24 +171,8 @@ detailed_route -output_drc $build/reports/timing_eco_drc.rpt -verbose 1
 set markers [router_markers $build/reports/timing_eco_drc.rpt]
 
 # ANTENNAS
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  set before [dict create]
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set before [$net getName] [net_record $net]
-    }
-  }
-  remove_fillers
-  global_route -start_incremental
-  repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
-  set again [changed_nets $block $before]
-  lappend lines "timing_eco: antenna round $round, [llength $again] nets changed, [release_nets $block $again] wires taken out"
-  global_route -end_incremental
-  filler_placement $::env(FILL_CELLS)
-  connect_supplies
-  detailed_route -output_drc $build/reports/timing_eco_drc.rpt -verbose 1
-  set markers [router_markers $build/reports/timing_eco_drc.rpt]
-}
+lappend lines {*}[repair_antenna_rounds $block timing_eco $build/reports/timing_eco_drc.rpt]
+set markers [router_markers $build/reports/timing_eco_drc.rpt]
 set unrouted [unrouted_nets $block]
 if {$unrouted} {
   error "timing_eco: $unrouted nets have no wire after detailed routing"
