@@ -6,7 +6,7 @@ It is one flat level, `chdec`, on IHP SG13G2 at 133 MHz, with nine SRAMs, and is
 
 <img src="runs/img/run11_final.png" alt="Routed layout, run 11" width="360">
 
-**Status: the base revision `chdec` is signed off (SIGNOFF PASS, release run, run 11); the ECO revision `chdec_eco` is not signed off.** Run 11 (`runs/11_timing_eco.rst`) is one `make signoff` in a fresh build folder: synthesis to the route repair at ae5e003 and from the timing ECO stage on at 71e8c25 (no input of the earlier stages changed between the two). Its base sign-off printed SIGNOFF FAIL only because two pending rows of run 10 had nothing left under them. With those rows removed, `signoff run signoff/chdec.toml --release` on the same build gave **SIGNOFF PASS chdec: 30 passed**. The ECO revision passes its timing, electrical, frozen, LVS and gate-level checks and stays open on one locked limit: its bench has 15 runs where the lock allows 12. Its `make signoff` verdict was SIGNOFF FAIL, on that open row and on run 10's pending rows for slack and electrical, under which nothing failed; its release run was not started. The figures below come from run 11. RTL is frozen at tag `rtl-freeze`; the RTL has not changed since commit 7f705c5.
+**Status: the base revision `chdec` is signed off (SIGNOFF PASS, release run, run 11); the ECO revision `chdec_eco` is not signed off.** Run 11 (`runs/11_timing_eco.rst`) is one `make signoff` in a fresh build folder: synthesis to the route repair at ae5e003 and from the timing ECO stage on at 71e8c25 (no input of the earlier stages changed between the two). Its base sign-off printed SIGNOFF FAIL only because two pending rows of run 10 had nothing left under them. With those rows removed, `signoff run signoff/chdec.toml --release` on the same build gave **SIGNOFF PASS chdec: 30 passed**. The ECO revision passes its timing, electrical, frozen, LVS and gate-level checks and stays open on one locked limit: its bench has 15 runs where the lock allows 12. Its `make signoff` verdict was SIGNOFF FAIL, on that open row and on run 10's pending rows for slack and electrical, under which nothing failed; its release run was not started. The figures below come from run 11. Commit 290f009 later moved two repeated pieces of the timing ECO and ECO route scripts into shared procedures; both stages, rerun on copies of run 11's databases, gave the same reports, but the full flow has not been run again at that commit. RTL is frozen at tag `rtl-freeze`; the RTL has not changed since commit 7f705c5.
 
 ## Targets and results
 
