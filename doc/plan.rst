@@ -698,29 +698,31 @@ The register settings of each run are fixed in the testbench and in the generato
    * - every other run
      - the reset value (MAX_RANK 7, WEAK_RANK 0, CONF_MIN 0)
 
-The ECO revision's testbench is the base testbench with the patch in ``eco/``, which expects ACCEPT_THRESHOLD to read back and adds the runs below.
+The ECO revision's testbench is the base testbench with the patch in ``eco/``, which expects ACCEPT_THRESHOLD to read back and adds one run, ``test=eco_threshold``.
 Every base run also passes on the ECO revision's RTL, the workload run at the reset value with the recorded trace of the base revision.
+The sign-off takes at most twelve runs, so the ECO run holds four phases, each on its own vectors.
+Between two phases both resets are asserted with the streams idle, and each phase begins by reading ACCEPT_THRESHOLD at its reset value.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Phase
      - ACCEPT_THRESHOLD
      - What it covers
-   * - ``test=eco_threshold``
+   * - ``eco_threshold``
      - 1
      - reset value, field mask, bank neighbours and random patterns read back, then frames that the threshold turns bad (crc 1, bad 1), frames accepted past rank 0 at penalties 0 and 1, and frames of every code
-   * - ``test=eco_zero``
+   * - ``eco_zero``
      - 0
      - the same frames, of which only rank 0 and candidates of penalty 0 are accepted
-   * - ``test=eco_write``
+   * - ``eco_write``
      - 255 to 1 in traffic, then 0x40, then 1 to 0x80 within a frame
      - a write while frames stream, each frame checked against both values and against the value that its timing allows, then a frame whose second passing candidate is accepted after the first was refused, with the write placed between their verdicts
-   * - ``test=eco_resets``
+   * - ``eco_resets``
      - 1, then the reset value
      - register-port resets at swept phases of threshold reads and writes while frames decode, each followed by a read, then a core reset in mid-input that restores 255, with the threshold read first after it
 
-``eco_write`` also reads ``tests/cases/eco_write_before.exp.memh``, the bursts of the same input at 255.
+The ``eco_write`` phase also reads ``tests/cases/eco_write_before.exp.memh``, the bursts of the same input at 255.
 
 Mutants
 ~~~~~~~

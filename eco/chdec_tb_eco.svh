@@ -1,7 +1,7 @@
   // ECO REVISION RUNS
   localparam logic [31:0] THRESHOLD_RESET = 32'h0000_00FF;
   localparam logic [31:0] THRESHOLD_MASK  = 32'h0000_00FF;
-  localparam logic [31:0] THRESHOLD_RUN   = 32'h0000_0001;   // the setting of eco_threshold, eco_write and eco_resets
+  localparam logic [31:0] THRESHOLD_RUN   = 32'h0000_0001;   // the setting of the eco_threshold, eco_write and eco_resets phases
   localparam logic [31:0] THRESHOLD_BIT6  = 32'h0000_0040;
   localparam logic [31:0] THRESHOLD_BIT7  = 32'h0000_0080;
 
@@ -89,11 +89,17 @@
   endtask
 
   // Stream at one threshold, written and read back before the first beat
-  task automatic run_threshold_stream(logic [31:0] threshold);
+  task automatic run_threshold_stream(string vectors, logic [31:0] threshold);
     threshold_register_checks();
     reg_write(ACCEPT_THRESHOLD, threshold);
     reg_expect(ACCEPT_THRESHOLD, threshold, "ACCEPT_THRESHOLD before traffic");
-    run_stream();
+    load_vectors(vectors);
+    allow_cycles(10 * input_count + 30000);
+    out_mode = 0;
+    drive_range(0, input_count - 1, 1'b0);
+    drain(20000);
+    check_all_received();
+    check_counters("end of phase");
     reg_expect(ACCEPT_THRESHOLD, threshold, "ACCEPT_THRESHOLD after traffic");
   endtask
 
@@ -193,7 +199,11 @@
     bit done;
     real offset;
     int received_first;
+    int received_before;
+    int port_resets_before;
 
+    received_before = bursts_received;
+    port_resets_before = reg_resets;
     load_vectors("eco_resets");
     allow_cycles(400000);
     copy_frames = frame_first.size() / 2;
@@ -236,15 +246,46 @@
     check_all_received();
     check_counters("end of run");
     note($sformatf("%0d bursts before the core reset, %0d after it, %0d cut, %0d port resets",
-                   received_first, bursts_received - received_first, bursts_cut, reg_resets));
+                   received_first - received_before, bursts_received - received_first, bursts_cut,
+                   reg_resets - port_resets_before));
+  endtask
+
+  // PHASES
+  // The ECO's cases run one after another in a single run. Between them both resets are
+  // asserted with the streams idle, and the scoreboard starts again from empty.
+  task automatic restart_phase(string phase);
+    if (pending_burst.size() > 0 || burst_open || stream_busy)
+      fail_now($sformatf("phase %s: the previous phase left traffic outstanding", phase));
+    fork
+      core_reset_pulse(6.0 * clk_period);
+      reg_reset_pulse(3.0 * reg_period);
+    join
+    repeat (4) clk_step();
+
+    frame_first.delete();
+    frame_last.delete();
+    frame_burst.delete();
+    burst_offset.delete();
+    burst_length.delete();
+    burst_frame.delete();
+    latency_of_frame.delete();
+    status_cycle_of_frame.delete();
+    other_offset.delete();
+    other_taken.delete();
+    other_loaded = 1'b0;
+    watch_input = 1'b0;
+    traffic_hold = 1'b0;
+    for (int i = 0; i < WORDS; i++) taken_cycle[i] = 0;
+    note({"phase ", phase});
   endtask
 
   task automatic run_eco();
-    case (test_name)
-      "eco_threshold": run_threshold_stream(THRESHOLD_RUN);
-      "eco_zero": run_threshold_stream(32'h0);
-      "eco_write": run_eco_write();
-      "eco_resets": run_eco_resets();
-      default: fail_now($sformatf("unknown test '%s'", test_name));
-    endcase
+    note("phase eco_threshold");
+    run_threshold_stream("eco_threshold", THRESHOLD_RUN);
+    restart_phase("eco_zero");
+    run_threshold_stream("eco_zero", 32'h0);
+    restart_phase("eco_write");
+    run_eco_write();
+    restart_phase("eco_resets");
+    run_eco_resets();
   endtask

@@ -2,7 +2,7 @@ import json
 import sys
 from pathlib import Path
 
-ECO_RUNS = ["eco_threshold", "eco_zero", "eco_write", "eco_resets"]
+ECO_RUNS = ["eco_threshold"]
 
 source = Path(sys.argv[1])
 root = Path(sys.argv[2]).resolve()

@@ -52,7 +52,7 @@
        "reg_reset": run_reg_reset();
        "latency": run_latency();
        "workload": run_workload();
-+      "eco_threshold", "eco_zero", "eco_write", "eco_resets": run_eco();
++      "eco_threshold": run_eco();
        default: fail_now($sformatf("unknown test '%s'", test_name));
      endcase
      finish_run();
@@ -63,7 +63,7 @@
  threads=4
  sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 -runs_all=(modes noise list inband stalls regs core_reset reg_reset errors latency workload)
-+runs_all=(modes noise list inband stalls regs core_reset reg_reset errors latency workload eco_threshold eco_zero eco_write eco_resets)
++runs_all=(modes noise list inband stalls regs core_reset reg_reset errors latency workload eco_threshold)
  runs=("$@")
  [ ${#runs[@]} -eq 0 ] && runs=("${runs_all[@]}")
  
