@@ -7,13 +7,12 @@ Soft frames from the equalizers enter at the west edge and decoded frames leave 
 The chip feeds the block's supply from TopMetal2, which is otherwise left to the chip.
 
 Every figure below names the run whose database it comes from.
-Run 11 is the current routed database of both revisions.
-Its ``make signoff`` built the base revision, made the ECO revision on the base's final database, wrote the views of both and signed both off side by side.
+Run 11 built the routed databases of both revisions, and run 12, the release run of version 1.0, built them again from a clean checkout, identical to run 11's.
+Each run's ``make signoff`` built the base revision, made the ECO revision on the base's final database, wrote the views of both and signed both off side by side.
 A figure given for one revision only says which.
 
-The base revision's sign-off in run 11 found no fault in the design. Setup is met by 0.079 ns at the slow corner and hold by 0.004 ns at the fast corner, and IR drop, DRC and LVS pass.
-Its verdict was still FAIL, because two rows of the pending list no longer had a failure under them, so the block is not signed off yet.
-The ECO revision's sign-off had not finished when these notes were brought up to run 11, so the figures that only it gives are marked below as not yet available. Its verdict is in the run 11 record.
+Both revisions are signed off in run 12, by ``make signoff`` and by their release runs.
+Setup is met by 0.079 ns at the slow corner in the base revision and by 0.077 ns in the ECO revision, hold by 0.004 ns at the fast corner in both, and IR drop, DRC and LVS pass.
 
 Hand-off views
 --------------
@@ -264,7 +263,7 @@ Clocks
      - 0.329 / 0.209 / 0.142 ns
      - 0.27 to 0.28 / 0.17 to 0.18 / 0.12 to 0.13 ns
 
-The arrivals are the base revision's. The ECO revision's arrivals from the run 11 sign-off are not yet available.
+The arrivals are the base revision's. The ECO revision's from the run 12 sign-off are 3.156 / 2.029 / 1.400 ns for ``clk`` and 0.331 / 0.211 / 0.143 ns for ``reg_clk``.
 Its models give the same insertion as the base's to within 0.001 ns, and the project's clock check (``tools/check_clocks``) of run 11 gives the same mean ``clk`` latency at the slow corner in both revisions, 3.285 ns over the registers other than the survivor word registers. For ``reg_clk`` it gives 0.346 ns in the base revision and 0.348 ns in the ECO revision.
 
 - The two clocks are asynchronous. The register port's handshake needs a ``reg_clk`` period of at least 1.5 ``clk`` periods ("Chlef-CHDEC interface", section Register port).
@@ -445,23 +444,23 @@ Power and IR drop
    :header-rows: 1
 
    * - Figure
-     - Run 11 sign-off, base revision
-     - Run 11 sign-off, ECO revision
+     - Runs 11 and 12 sign-off, base revision
+     - Run 12 sign-off, ECO revision
    * - Power on the workload run, typical corner (1.20 V, 25 C)
      - 80.5 mW
-     - 80.5 mW, from the log of the IR analysis
+     - 80.6 mW
    * - Internal, switching, leakage
      - 64.2, 16.3, 0.02 mW
-     - not yet available from run 11
+     - 64.2, 16.3, 0.02 mW
    * - Clock network, registers, logic, SRAMs
      - 36.1, 26.0, 6.0, 12.4 mW
-     - not yet available from run 11
+     - 36.1, 26.0, 6.0, 12.4 mW
    * - Mean supply current at 1.20 V (power divided by the voltage)
      - 67.1 mA
      - 67.1 mA
    * - Workload length and energy
      - 423.2 us, 34.1 uJ
-     - not yet available from run 11
+     - 423.2 us, 34.1 uJ
    * - Static IR drop, worst, VDD
      - 1.82 mV (0.15%)
      - 1.82 mV (0.15%)

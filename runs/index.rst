@@ -139,3 +139,13 @@ Pictures in ``img/`` are the flow's own, scaled by ``tools/picture.py`` (``klayo
      - 0 router markers, 0 in the KLayout deck
      - 90,566 placed / 50.1% (sign-off)
      - ``11_timing_eco.rst``
+   * - 12
+     - 86d7da4 (fresh clone, empty build folder; release 1.0)
+     - GDS, hand-off views and sign-off of both revisions, then release runs; base SIGNOFF PASS in both, ECO SIGNOFF PASS in its release run
+     - +0.079 (ECO +0.077)
+     - 0
+     - +0.0043 fast
+     - 0
+     - 0 router markers, 0 in the KLayout deck
+     - 90,566 placed / 50.1% (sign-off); every database identical to run 11's
+     - ``12_release.rst``

@@ -4,13 +4,15 @@ Chlef-CHDEC is the AMR speech-channel decoder of a 24-carrier GSM base-station b
 It takes deinterleaved soft frames on a 32-bit stream, decodes them in two list-Viterbi units with CRC screening (16- and 64-state recursive systematic codes of 3GPP TS 45.003, eight candidates in order of metric penalty), and sends status and speech bits to the framer on a second 32-bit stream.
 It is one flat level, `chdec`, on IHP SG13G2 at 133 MHz, with nine SRAMs, and is to be taken through one functional ECO on its routed database.
 
-<img src="runs/img/run11_final.png" alt="Routed layout, run 11" width="360">
+<img src="runs/img/run12_final.png" alt="Routed layout, run 12 (release 1.0)" width="360">
 
-**Status: the base revision `chdec` is signed off (SIGNOFF PASS, release run, run 11); the ECO revision `chdec_eco` is not signed off.** Run 11 (`runs/11_timing_eco.rst`) is one `make signoff` in a fresh build folder: synthesis to the route repair at ae5e003 and from the timing ECO stage on at 71e8c25 (no input of the earlier stages changed between the two). Its base sign-off printed SIGNOFF FAIL only because two pending rows of run 10 had nothing left under them. With those rows removed, `signoff run signoff/chdec.toml --release` on the same build gave **SIGNOFF PASS chdec: 30 passed**. The ECO revision passes its timing, electrical, frozen, LVS and gate-level checks and stays open on one locked limit: its bench has 15 runs where the lock allows 12. Its `make signoff` verdict was SIGNOFF FAIL, on that open row and on run 10's pending rows for slack and electrical, under which nothing failed; its release run was not started. The figures below come from run 11. Commit 290f009 later moved two repeated pieces of the timing ECO and ECO route scripts into shared procedures; both stages, rerun on copies of run 11's databases, gave the same reports, but the full flow has not been run again at that commit. RTL is frozen at tag `rtl-freeze`; the RTL has not changed since commit 7f705c5.
+**Status: run 12, the release run of version 1.0. The base revision `chdec` is signed off: SIGNOFF PASS in `make signoff` and in its release run. The ECO revision `chdec_eco` passed its release run (SIGNOFF PASS chdec_eco: 31 passed); its `make signoff` run was still in the kit's full DRC deck at this commit, and the tag `v1.0` waits for its verdict.**
+
+Run 12 (`runs/12_release.rst`) is one `make signoff` in a fresh clone of commit 86d7da4 with an empty build folder, followed by `signoff run --release` for each revision on the same final databases. This commit differs from 86d7da4 only in this README, `runs/` and `doc/integration.rst`, none of which is an input of the flow or of the sign-off. Every database of run 12 is identical to run 11's (`final.odb`, `final.v` and `final.def` of both revisions; the GDS differ only in their date records), so the figures of runs 11 and 12 agree. RTL is frozen at tag `rtl-freeze`; the RTL has not changed since commit 7f705c5.
 
 ## Targets and results
 
-| Target | Specification | Base `chdec`, run 11 | ECO `chdec_eco`, run 11 | Where |
+| Target | Specification | Base `chdec`, run 12 | ECO `chdec_eco`, run 12 | Where |
 |---|---|---|---|---|
 | Core clock, slow 1.08 V 125 C, 5% OCV, extracted | 133 MHz (7.518 ns) | met, +0.079 ns | met, +0.077 ns | sign-off |
 | Hold, every corner, both modes | 0 | met, +0.0043 ns at fast | met, +0.0043 ns at fast | sign-off |
@@ -19,7 +21,7 @@ It is one flat level, `chdec`, on IHP SG13G2 at 133 MHz, with nine SRAMs, and is
 | Eight-candidate latency | at most 2,340 cycles | 2,308 | 2,308 | `test=latency` at sign-off |
 | 48 frames of a timeslot, eight candidates each | at most 76,700 cycles | 55,647 | 55,647 | `test=workload` at sign-off |
 | Die area (outline frozen at RTL freeze) | at most 4,298,300 um2 | 4,298,178 um2, 2364.00 x 1818.18 um | the same | sign-off, `tools/check_floorplan` |
-| Utilization | 48% at start | 49.8% placed, 50.1% routed (cells and macros over the core less the keep-out) | | run 11 |
+| Utilization | 48% at start | 49.8% placed, 50.1% routed (cells and macros over the core less the keep-out) | 50.2% routed | runs 11 and 12 |
 | Keep-out | 6% square, 40% in, halfway up, Metal1 to Metal4 blocked | 507.8 x 510.3 um, 6.03%, centre at 0.400 and 0.500 | the same | `tools/check_floorplan` |
 | Slew, capacitance, port buffers | Liberty limits, a buffer at each port | met; every port buffered | met | sign-off |
 | Clock budget (`doc/plan.rst`) | `clk` mean at most 3.75 ns, skew 0.9 ns, word registers within 1.2 ns; `reg_clk` at most 1.0 ns, skew 0.1 ns | 3.285 ns, 0.703 ns, 0.509 to 0.908 ns; 0.346 ns, 0.014 ns | 3.285 ns, 0.705 ns, 0.509 to 0.907 ns; 0.348 ns, 0.015 ns | `tools/check_clocks` |
@@ -28,25 +30,23 @@ It is one flat level, `chdec`, on IHP SG13G2 at 133 MHz, with nine SRAMs, and is
 | Power, workload run | | 80.53 mW | 80.55 mW | sign-off |
 | Cells | about 31,000 planned | 76,534 after synthesis, 90,566 placed | 143 added, 0 moved (at most 200) | sign-off |
 | Mutants caught | 85% of all, 70% of control | 90%, 90% | 90%, 95% | sign-off |
-| Bench runs | at most 12 (sign-off's bench rule) | 12 | 12 (patched bench, not yet through a full sign-off) | sign-off |
+| Bench runs | at most 12 (sign-off's bench rule) | 11 | 12 | sign-off |
 
 ## What is closed and what is open
 
 Closed:
 - the specification (`doc/plan.rst`, `doc/interface.rst`, both with the ECO revision's ACCEPT_THRESHOLD), the review table (`doc/design_review.rst`, rows 1 to 31) and the integration notes (`doc/integration.rst`);
 - the bit-exact model with its 3GPP tables and tests, the threshold rule under a switch (`model/`), and the vectors it generates (`tests/cases/`);
-- the full RTL with two units, passing every testbench run on RTL and on both netlists, with the workload trace matched against the recording from commit 9bdd531; the ECO's RTL and testbench patches (`eco/`) pass every run on the patched RTL (run 11 passed its then 15 runs on the final netlist too; the ECO's four cases are now phases of one run, `eco_threshold`, so that the revision has 12 runs, the most that the sign-off takes);
+- the full RTL with two units, passing every testbench run on RTL and on both netlists, with the workload trace matched against the recording from commit 9bdd531; the ECO's RTL and testbench patches (`eco/`), whose four cases are phases of one run (`eco_threshold`), so that the ECO revision has the 12 runs that the sign-off takes at most;
 - the outline, frozen at RTL freeze, and the flow from synthesis to GDS with a content stamp on every stage; `make handoff` writes the views of both revisions;
-- setup at the slow corner, the select tree's slew, the scan inputs' port buffers and the clock budget (runs 09 and 10);
-- in run 11, hold and slew at the SRAM inputs: their cause (the route repair times every net it touches on placement estimates, which read these nets 0.17 ns better in hold than their routes) and the timing ECO stage that mends them on a fresh extraction; and the ECO revision's setup at `accept_q`, with the threshold moved to the register's enable;
-- the base revision's sign-off groups, all passing in run 11, and the project's own checks on both revisions.
+- setup at the slow corner, the select tree's slew, the scan inputs' port buffers and the clock budget (runs 09 and 10), and hold and slew at the SRAM inputs with the timing ECO stage (run 11);
+- the sign-off of both revisions in run 12, from `make signoff` and from their release runs, with the project's own checks on both; the ECO adds 143 cells and moves none, with the SRAMs, clock tree, grid, ports and outline unchanged.
 
 Open:
 - the five equivalent mutants stay listed in `signoff/pending` with their reasons from the RTL;
-- hold at fast is met by 4 ps on a scan input port path, and why the flow reads that path 0.05 ns better than the sign-off was not read;
-- room for the late change: one acceptance register's clock leaf has no free slot and 7 of the configuration bank's 16 registers lie above 60% local density (`runs/11_timing_eco.rst`);
-- the size is more than twice the planned 31,000 cells (`runs/01_first_placement.rst` gives the reason for keeping two units);
-- the ECO revision's release run, release 1.0 and its tag.
+- hold at fast is met by 4 ps at `scan_in[3]` in version 1.0. The cause is known (the flow reads the constraints before the extraction, so the port budgets refer to a register picked on placement estimates, 0.046 ns late at fast), and the fix after the release (b3eee20) gave +0.0158 ns at sign-off on a copy of run 11's route, but it has not been through a full run;
+- room for the late change: in version 1.0 the acceptance register of `u_lvu1` has no free slot on its clock leaf, and 7 of the configuration bank's 16 registers lie above 60% local density (up to 79.2%), because the tree builder put the bank clock's buffers and gate among them. The change after the release (510a980) gave 62.0% at most, 3 registers above 60% and two free slots, judged at the clock tree only;
+- the size is more than twice the planned 31,000 cells (`runs/01_first_placement.rst` gives the reason for keeping two units).
 
 ## Using it
 
