@@ -56,7 +56,17 @@ The ECO on the base's final database repeated run 11's exactly: 124 cells copied
 Setup is met by +0.077 ns at slow and hold by +0.0043 ns at fast (the base's worst paths), 80.55 mW on the workload, IR drop 0.191% (2.30 mV), mutants 90% of all and 95% of control, whose four survivors are the equivalent mutants listed as ``survivor-13``, ``-17``, ``-26`` and ``-108`` (the ECO's draw numbers the last one 109).
 The bench now has 12 runs, and the design group passes (14 of 14).
 
-Its ``make signoff`` run, ``signoff run signoff/chdec_eco.toml --record`` with the ECO's own checks, had passed every group but DRC when this record was first written, and was still running the kit's full deck.
+``make signoff`` ran ``signoff run signoff/chdec_eco.toml --record`` beside the base's, with the ECO's own checks:
+
+.. code-block:: text
+
+    PASS  frozen       9 of 9 items passed, 751 s
+    PASS  drc          3 of 3 items passed, 5306 s
+    SIGNOFF PASS chdec_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The ECO's own checks passed: ``tools/xcheck`` 12 of 12 on the netlist, ``tools/check_floorplan`` and ``tools/check_scan`` 0 failed (chain 6 of 897 and chain 8 of 45 flip-flops, all 7,165 in a chain), ``tools/check_clocks`` all passed (word registers 0.509 to 0.907 ns late, ``reg_clk`` 0.348 ns and 0.015 ns), ``tools/scan_shift`` PASS on every chain.
+``make signoff`` ended with exit code 0, and ``runs/signoff.csv`` came out unchanged from both ``--record`` runs.
+A later ``make handoff`` in the same checkout rebuilt nothing: every stamp matched, and both revisions' 12 views were in place, equal to run 11's but for the date records of the GDS and SPEF files.
 
 Release runs
 ------------
@@ -198,4 +208,4 @@ Not done
 - Neither fix above is in version 1.0, and neither has been through a full run. The hold fix was checked for timing only, and the room change only up to the clock tree.
 - Both revisions' hold at fast stays at +0.0043 ns, met but thin, at a port whose budget the chip's own timing also sets.
 - The room for the late change stays short of the plan in version 1.0 (run 11's figures above). The ECO fitted all the same, with 143 cells added and none moved.
-- The two ``--record`` runs of ``make signoff`` still write ``runs/signoff.csv`` side by side. The base's rows came out unchanged.
+- The two ``--record`` runs of ``make signoff`` still write ``runs/signoff.csv`` side by side. In this run both revisions' rows came out unchanged.

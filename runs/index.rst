@@ -141,7 +141,7 @@ Pictures in ``img/`` are the flow's own, scaled by ``tools/picture.py`` (``klayo
      - ``11_timing_eco.rst``
    * - 12
      - 86d7da4 (fresh clone, empty build folder; release 1.0)
-     - GDS, hand-off views and sign-off of both revisions, then release runs; base SIGNOFF PASS in both, ECO SIGNOFF PASS in its release run
+     - GDS, hand-off views and sign-off of both revisions, then release runs; SIGNOFF PASS for both revisions in both
      - +0.079 (ECO +0.077)
      - 0
      - +0.0043 fast

@@ -6,9 +6,9 @@ It is one flat level, `chdec`, on IHP SG13G2 at 133 MHz, with nine SRAMs, and is
 
 <img src="runs/img/run12_final.png" alt="Routed layout, run 12 (release 1.0)" width="360">
 
-**Status: run 12, the release run of version 1.0. The base revision `chdec` is signed off: SIGNOFF PASS in `make signoff` and in its release run. The ECO revision `chdec_eco` passed its release run (SIGNOFF PASS chdec_eco: 31 passed); its `make signoff` run was still in the kit's full DRC deck at this commit, and the tag `v1.0` waits for its verdict.**
+**Status: release 1.0 (tag `v1.0`). Both revisions are signed off: SIGNOFF PASS for `chdec` and for `chdec_eco`, each from `make signoff` and from its release run (run 12).**
 
-Run 12 (`runs/12_release.rst`) is one `make signoff` in a fresh clone of commit 86d7da4 with an empty build folder, followed by `signoff run --release` for each revision on the same final databases. This commit differs from 86d7da4 only in this README, `runs/` and `doc/integration.rst`, none of which is an input of the flow or of the sign-off. Every database of run 12 is identical to run 11's (`final.odb`, `final.v` and `final.def` of both revisions; the GDS differ only in their date records), so the figures of runs 11 and 12 agree. RTL is frozen at tag `rtl-freeze`; the RTL has not changed since commit 7f705c5.
+Run 12 (`runs/12_release.rst`) is one `make signoff` in a fresh clone of commit 86d7da4 with an empty build folder, followed by `signoff run --release` for each revision on the same final databases. The tagged commit differs from 86d7da4 only in this README, `runs/` and `doc/integration.rst`, none of which is an input of the flow or of the sign-off. Every database of run 12 is identical to run 11's (`final.odb`, `final.v` and `final.def` of both revisions; the GDS differ only in their date records), so the figures of runs 11 and 12 agree. RTL is frozen at tag `rtl-freeze`; the RTL has not changed since commit 7f705c5.
 
 ## Targets and results
 
