@@ -2,7 +2,7 @@ set ::two_corners 1
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(FLOW_SCRIPTS)/extract.tcl
-open_stage $build/12_timing_eco.odb
+read_db $build/12_timing_eco.odb
 
 set block [ord::get_db_block]
 
@@ -14,7 +14,10 @@ write_def $build/final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $build/final.v
 
 # ROUTED TIMING
+# The constraints are read after the extraction, so that the port budgets refer to the
+# register nearest the routed mean clock arrival.
 extract_corners $build
+read_constraints
 set channel [open $build/reports/final_timing.txt w]
 sta::redirect_string_begin
 puts "Routed design at slow_1p08V_125C and fast_1p32V_m40C, flow mode, parasitics extracted by OpenRCX at maximum RC (slow) and minimum RC (fast)"

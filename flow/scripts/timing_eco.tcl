@@ -3,7 +3,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
 set_thread_count $::env(TIMING_ECO_THREADS)
-open_stage $build/11_route_repair.odb
+read_db $build/11_route_repair.odb
 
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -19,9 +19,16 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 # final stage does, and changes nothing but single cells at the failing pins. The fill
 # comes out before the estimates, as in the route repair.
 remove_fillers
+source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 read_spef -corner slow $build/timing_eco/slow.spef
 read_spef -corner fast $build/timing_eco/fast.spef
+
+# The port budgets refer to the register nearest the mean clock arrival, picked when the
+# constraints are read. Read before the extraction, they picked one whose routed fast
+# latency is 0.046 ns later than the pick on extracted wires, and hold at scan_in[3] read
+# 0.055 ns in the flow against 0.004 ns at sign-off (run 11).
+read_constraints
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]
@@ -38,7 +45,7 @@ foreach inst [$block getInsts] {
 }
 
 proc pin_location {name} {
-  set pin [[ord::get_db_block] findITerm $name]
+  set pin [sta::sta_to_db_pin [get_pins $name]]
   lassign [$pin getAvgXY] found x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
