@@ -66,7 +66,7 @@ $(B)/stamps/5_global_place.sha: $(B)/4_grid.odb FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS)/global_place.tcl $(LOAD_SCRIPTS),$(PLACE_SETTINGS))
 
 $(B)/stamps/6_detail_place.sha: $(B)/5_global_place.odb FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS)/detail_place.tcl $(LOAD_SCRIPTS),$(DETAIL_PLACE_SETTINGS))
+	$(call stamp,$< $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SCRIPTS)/room.tcl $(LOAD_SCRIPTS),$(DETAIL_PLACE_SETTINGS))
 
 $(B)/stamps/7_place_report.sha: $(B)/6_detail_place.odb FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS)/place_report.tcl $(FLOW_SCRIPTS)/bands.tcl $(LOAD_SCRIPTS),)
@@ -75,7 +75,7 @@ $(B)/stamps/7_scan_chains.sha: $(B)/6_detail_place.odb FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS)/scan_chains.tcl $(LOAD_SCRIPTS),$(SCAN_CHAIN_SETTINGS))
 
 $(B)/stamps/8_clock_tree.sha: $(B)/7_scan_chains.odb FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS)/clock_tree.tcl $(LOAD_CORNERS),$(CLOCK_TREE_SETTINGS))
+	$(call stamp,$< $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/room.tcl $(LOAD_CORNERS),$(CLOCK_TREE_SETTINGS))
 
 $(B)/stamps/9_global_route.sha: $(B)/8_clock_tree.odb FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS)/global_route.tcl $(LOAD_CORNERS),$(ROUTE_SETTINGS))

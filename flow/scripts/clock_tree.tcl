@@ -1,5 +1,6 @@
 set ::two_corners 1
 source $::env(FLOW_SCRIPTS)/open.tcl
+source $::env(FLOW_SCRIPTS)/room.tcl
 open_stage $build/7_scan_chains.odb
 
 set block [ord::get_db_block]
@@ -33,6 +34,82 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none
 set_propagated_clock [all_clocks]
+keep_room
+
+# The builder drew the configuration bank's clock gate into the middle of its 14 registers
+# and drove them through three sg13g2_buf_16 there, which raised the bank's local density
+# from at most 62% to 79% (run 11). Smaller buffers drive the two leaves of seven as well,
+# and the gate and its buffers go north of the registers, out of their density windows.
+set xs {}
+set ys {}
+foreach inst [bank_registers] {
+  set box [$inst getBBox]
+  lappend xs [$box xMin] [$box xMax]
+  lappend ys [$box yMax]
+}
+set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+set y [expr {[tcl::mathfunc::max {*}$ys] + round($::env(ROOM_CLEARANCE) * $dbu)}]
+set bank_gate [$block findInst $::env(ROOM_BANK_GATE)]
+$bank_gate setLocation $x $y
+set nets [list [[$bank_gate findITerm GCLK] getNet]]
+set room_master [$db findMaster $::env(ROOM_CLOCK_BUFFER)]
+set step [expr {round(5.0 * $dbu)}]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isInputSignal] && [[$inst getMaster] getName] in $::env(CTS_BUFFERS)} {
+      $inst swapMaster $room_master
+      set x [expr {$x + $step}]
+      $inst setLocation $x $y
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+}
+
+# Each acceptance register keeps a free slot on its leaf. On a full leaf it moves to the
+# nearest leaf of the same tree that keeps a slot free after the move.
+foreach inst [$block getInsts] {
+  if {![regexp $::env(ROOM_REGISTERS) [$inst getName]]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  set leaf [$pin getNet]
+  if {[llength [$leaf getITerms]] - 1 < $::env(CTS_CLUSTER_SIZE)} {
+    continue
+  }
+  if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$leaf getName] -> root]} {
+    error "clock_tree: [$inst getName] is on [$leaf getName], not on a leaf"
+  }
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 1e12
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> other] || $other ne $root} {
+      continue
+    }
+    if {[llength [$net getITerms]] - 1 > $::env(CTS_CLUSTER_SIZE) - 2} {
+      continue
+    }
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        lassign [$term getAvgXY] found bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $net
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "clock_tree: no leaf of $root has room for [$inst getName]"
+  }
+  $pin disconnect
+  $pin connect $best
+  puts [format "clock_tree: %s moved from %s to %s, %.1f um away" [$inst getName] [$leaf getName] [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+}
 estimate_parasitics -placement
 
 # CLOCK ARRIVALS

@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/open.tcl
+source $::env(FLOW_SCRIPTS)/room.tcl
 open_stage $build/5_global_place.odb
 
 set block [ord::get_db_block]
@@ -54,6 +55,7 @@ repair_design
 connect_supplies
 
 # LEGALIZATION
+keep_room
 detailed_placement
 
 # TIMING REPAIR
