@@ -8,7 +8,7 @@ It is one flat level, `chdec`, on IHP SG13G2 at 133 MHz, with nine SRAMs, and is
 
 **Status: release 1.0 (tag `v1.0`). Both revisions are signed off: SIGNOFF PASS for `chdec` and for `chdec_eco`, each from `make signoff` and from its release run (run 12).**
 
-Run 12 (`runs/12_release.rst`) is one `make signoff` in a fresh clone of commit 86d7da4 with an empty build folder, followed by `signoff run --release` for each revision on the same final databases. The tagged commit differs from 86d7da4 only in this README, `runs/` and `doc/integration.rst`, none of which is an input of the flow or of the sign-off. Every database of run 12 is identical to run 11's (`final.odb`, `final.v` and `final.def` of both revisions; the GDS differ only in their date records), so the figures of runs 11 and 12 agree. RTL is frozen at tag `rtl-freeze`; the RTL has not changed since commit 7f705c5.
+Run 12 (`runs/12_release.rst`) is one `make signoff` in a fresh clone of commit 86d7da4 with an empty build folder, followed by `signoff run --release` for each revision on the same final databases. The tagged commit differs from 86d7da4 only in this README, `runs/` and `doc/integration.rst`, none of which is an input of the flow or of the sign-off. Every database of run 12 is identical to run 11's (`final.odb`, `final.v` and `final.def` of both revisions; the GDS differ only in their date records), so the figures of runs 11 and 12 agree. The RTL has not changed since commit 7f705c5.
 
 ## Targets and results
 
