@@ -49,30 +49,23 @@ foreach inst [bank_registers] {
 }
 set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
 set y [expr {[tcl::mathfunc::max {*}$ys] + round($::env(ROOM_CLEARANCE) * $dbu)}]
-set bank_gate [$block findInst $::env(ROOM_BANK_GATE)]
-$bank_gate setLocation $x $y
-set nets [list [[$bank_gate findITerm GCLK] getNet]]
+[$block findInst $::env(ROOM_BANK_GATE)] setLocation $x $y
 set room_master [$db findMaster $::env(ROOM_CLOCK_BUFFER)]
 set step [expr {round(5.0 * $dbu)}]
-while {[llength $nets]} {
-  set nets [lassign $nets net]
+foreach net [lrange [bank_clock_nets] 1 end] {
   foreach pin [$net getITerms] {
-    set inst [$pin getInst]
-    if {[$pin isInputSignal] && [[$inst getMaster] getName] in $::env(CTS_BUFFERS)} {
-      $inst swapMaster $room_master
-      set x [expr {$x + $step}]
-      $inst setLocation $x $y
-      lappend nets [[$inst findITerm X] getNet]
+    if {[$pin isOutputSignal]} {
+      set buffer [$pin getInst]
     }
   }
+  $buffer swapMaster $room_master
+  set x [expr {$x + $step}]
+  $buffer setLocation $x $y
 }
 
 # Each acceptance register keeps a free slot on its leaf. On a full leaf it moves to the
 # nearest leaf of the same tree that keeps a slot free after the move.
-foreach inst [$block getInsts] {
-  if {![regexp $::env(ROOM_REGISTERS) [$inst getName]]} {
-    continue
-  }
+foreach inst [acceptance_registers] {
   set pin [$inst findITerm CLK]
   set leaf [$pin getNet]
   if {[llength [$leaf getITerms]] - 1 < $::env(CTS_CLUSTER_SIZE)} {
