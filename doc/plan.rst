@@ -593,7 +593,7 @@ The repairs therefore keep this much setup in hand:
 - Detailed routing starts only with no overflow and setup met at global route.
 - A route repair is judged by timing on the changed nets' estimated wires, and in the end by the sign-off's figure.
 - Placement estimates read the SRAM data nets about 0.17 ns better in hold and up to 0.2 ns lower in slew than their extracted routes (run 11, before the route repair). A net that the route repair touches is timed on its estimate, so its margins do not hold there, and in runs 09 and 10 two SRAM inputs passed the repair and failed sign-off.
-- The last stage (``timing_eco``) therefore reads a fresh extraction of the repaired route and puts one cell at each pin still short: a buffer where an SRAM input's slew is over 0.50 ns, and a delay cell where hold is under 0.05 ns and setup leaves 1 ns for it. Only the new cells are placed, and only their nets are routed again.
+- The last stage (``timing_eco``) therefore reads a fresh extraction of the repaired route and puts one cell at each pin still short: a buffer where an SRAM input's slew is over 0.50 ns, and a delay cell where hold is under 0.05 ns. The delay cell is ``sg13g2_dlygate4sd3_1`` where setup leaves 1 ns for it, and the shorter ``sg13g2_dlygate4sd1_1`` (at most 0.4 ns at slow, about 0.1 ns at fast) where setup leaves 0.5 ns. Run 13 failed hold by 0.0006 ns at an input register that the stage had skipped with 0.62 ns of setup slack, before the shorter cell was added. Only the new cells are placed, and only their nets are routed again.
 
 Late change
 -----------
@@ -602,6 +602,13 @@ The stricter candidate rule comes as an ECO on the routed database.
 A CRC-passing candidate other than rank 0 is then accepted only if its penalty, zero-extended, is at most the 8-bit register ACCEPT_THRESHOLD (address 0x02, reset 255). Otherwise the search goes on, and a frame with no such candidate is bad.
 Rank 0 is accepted whenever it passes the CRC, and the status beat's crc bit is 1 whenever some tried candidate passed, even one that the threshold refused.
 To keep the ECO small, the acceptance of each unit is a register with a kept name in ``lvu_traceback``, and the reserved address lies in a configuration bank whose clock gate opens on any write to the bank.
+
+The change's gates go beside the acceptance registers and into the configuration bank, so placement keeps those areas below about 60% local density (in a 20 um window) and their clock leaves keep a free slot.
+The placement and tree legalizations keep 4 sites free on both sides of these registers.
+The bank's clock buffers are ``sg13g2_buf_4`` and stand with the bank's clock gate 14 um north of its registers, since the tree builder otherwise puts larger buffers among them.
+An acceptance register on a full leaf moves to the nearest leaf of its tree with room.
+``make eco_room`` reports the density, the free slots and the scan chains at each of these registers.
+In run 13 three of the bank's 14 registers lie above 60%, at 64.6% at most, because the bank lies among the register port's own flip-flops.
 
 We deliver two revisions.
 The base revision is the frozen RTL, built as it stands.

@@ -167,18 +167,22 @@ ROUTE_REPAIR_SETTINGS := $(ROUTE_SETTINGS) RC_SLOW_FACTOR RC_FAST_FACTOR ROUTE_R
 # The last misses are mended on a fresh extraction of the routed database, one cell at each
 # failing pin. The flow's extraction read hold 9 ps better than sign-off in run 09, so the
 # stage keeps 50 ps. A delay cell costs up to 0.7 ns at the slow corner, so an endpoint
-# needs 1 ns of setup slack to take one. The SRAMs' input slew limit is 0.595 ns at the slow
-# corner, and the stage keeps the route repair's 15% below it.
+# needs 1 ns of setup slack to take one, and the short delay cell, up to 0.4 ns, needs
+# 0.5 ns. The SRAMs' input slew limit is 0.595 ns at the slow corner, and the stage keeps
+# the route repair's 15% below it.
 export TIMING_ECO_THREADS := 6
 export TIMING_ECO_HOLD_MARGIN := 0.05
 export TIMING_ECO_SETUP_ROOM := 1.0
 export TIMING_ECO_MACRO_SLEW := 0.50
 export TIMING_ECO_HOLD_CELL := sg13g2_dlygate4sd3_1
+export TIMING_ECO_SHORT_ROOM := 0.5
+export TIMING_ECO_SHORT_CELL := sg13g2_dlygate4sd1_1
 export TIMING_ECO_BUFFER := sg13g2_buf_4
 export TIMING_ECO_MAX_CELLS := 200
 TIMING_ECO_SETTINGS := ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RC_SLOW_FACTOR RC_FAST_FACTOR \
   ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS TIMING_ECO_THREADS TIMING_ECO_HOLD_MARGIN TIMING_ECO_SETUP_ROOM \
-  TIMING_ECO_MACRO_SLEW TIMING_ECO_HOLD_CELL TIMING_ECO_BUFFER TIMING_ECO_MAX_CELLS
+  TIMING_ECO_MACRO_SLEW TIMING_ECO_HOLD_CELL TIMING_ECO_SHORT_ROOM TIMING_ECO_SHORT_CELL TIMING_ECO_BUFFER \
+  TIMING_ECO_MAX_CELLS
 
 # LAYOUT STREAM
 export CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds

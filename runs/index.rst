@@ -149,3 +149,13 @@ Pictures in ``img/`` are the flow's own, scaled by ``tools/picture.py`` (``klayo
      - 0 router markers, 0 in the KLayout deck
      - 90,566 placed / 50.1% (sign-off); every database identical to run 11's
      - ``12_release.rst``
+   * - 13
+     - 6c44bd8 (fresh clone, empty build folder)
+     - GDS, hand-off views and sign-off of both revisions; base SIGNOFF FAIL on one hold endpoint, everything else passes
+     - +0.165
+     - 0
+     - -0.0006 fast
+     - 0
+     - 0 router markers, 0 in the KLayout deck
+     - 90,642 placed / 50.2% (sign-off)
+     - ``13_room_and_port_hold.rst``

@@ -111,7 +111,9 @@ foreach pin $slew_before {
 
 # HOLD
 # A delay cell goes in front of each endpoint still short of the margin, where setup leaves
-# room for it at the slow corner. Ports and endpoints without that room are listed only.
+# room for it at the slow corner. An endpoint with less room takes the short delay cell, which
+# costs about 0.3 ns at slow and gives about 0.1 ns at fast. Ports and endpoints without room
+# for either are listed only.
 # The resizer times each net that it changed on its placement estimate and keeps the
 # extraction everywhere else, so no estimate is run again after the extraction.
 set delays 0
@@ -123,13 +125,17 @@ foreach endpoint [hold_endpoints $::env(TIMING_ECO_HOLD_MARGIN)] {
     continue
   }
   set setup [get_property $pins slack_max]
-  if {$setup < $::env(TIMING_ECO_SETUP_ROOM)} {
+  if {$setup >= $::env(TIMING_ECO_SETUP_ROOM)} {
+    set cell $::env(TIMING_ECO_HOLD_CELL)
+  } elseif {$setup >= $::env(TIMING_ECO_SHORT_ROOM)} {
+    set cell $::env(TIMING_ECO_SHORT_CELL)
+  } else {
     lappend lines [format "  skipped %s: setup slack %.3f ns" $name $setup]
     continue
   }
-  insert_buffer -buffer_cell $::env(TIMING_ECO_HOLD_CELL) -load_pins $pins -location [pin_location $name] \
+  insert_buffer -buffer_cell $cell -load_pins $pins -location [pin_location $name] \
     -buffer_name timing_eco_hold_$delays -net_name timing_eco_hold_net_$delays
-  lappend lines "  delay cell timing_eco_hold_$delays at $name"
+  lappend lines "  delay cell timing_eco_hold_$delays ($cell) at $name"
   incr delays
 }
 

@@ -10,7 +10,7 @@ It is one flat level, `chdec`, on IHP SG13G2 at 133 MHz, with nine SRAMs, and is
 
 Run 12 (`runs/12_release.rst`) is one `make signoff` in a fresh clone of commit 86d7da4 with an empty build folder, followed by `signoff run --release` for each revision on the same final databases. The tagged commit differs from 86d7da4 only in this README, `runs/` and `doc/integration.rst`, none of which is an input of the flow or of the sign-off. Every database of run 12 is identical to run 11's (`final.odb`, `final.v` and `final.def` of both revisions; the GDS differ only in their date records), so the figures of runs 11 and 12 agree. The RTL has not changed since commit 7f705c5.
 
-After the tag, the main line carries two flow changes that were tried on copies of run 11 only: the timing ECO and final stages read the constraints after the extraction (b3eee20), and the clock tree keeps room at the configuration bank and on the acceptance registers' leaves (510a980). `make signoff` at a later commit therefore builds a layout that differs from release 1.0's, and the figures below stay those of `v1.0` until a full run of that commit is recorded.
+After the tag, the main line carries two flow changes: the timing ECO and final stages read the constraints after the extraction (b3eee20), and the flow keeps room at the configuration bank and on the acceptance registers' clock leaves (510a980, 6c44bd8). Run 13 (`runs/13_room_and_port_hold.rst`) is one `make signoff` of 6c44bd8 in a fresh clone. Its base revision fails the sign-off on hold by 0.0006 ns at one input register (`in_data[27]` to `u_rx.write_data[27]`), which the timing ECO stage had skipped for lack of setup room; everything else passes, with setup at +0.165 ns. The stage's shorter delay cell for such endpoints came after run 13 and has been through the sign-off's timing checks on a copy of run 13's route only. The figures below therefore stay those of `v1.0`.
 
 ## Targets and results
 
@@ -46,8 +46,8 @@ Closed:
 
 Open:
 - the five equivalent mutants stay listed in `signoff/pending` with their reasons from the RTL;
-- hold at fast is met by 4 ps at `scan_in[3]` in version 1.0. The cause is known (the flow reads the constraints before the extraction, so the port budgets refer to a register picked on placement estimates, 0.046 ns late at fast), and the fix after the release (b3eee20) gave +0.0158 ns at sign-off on a copy of run 11's route, but it has not been through a full run;
-- room for the late change: in version 1.0 the acceptance register of `u_lvu1` has no free slot on its clock leaf, and 7 of the configuration bank's 16 registers lie above 60% local density (up to 79.2%), because the tree builder put the bank clock's buffers and gate among them. The change after the release (510a980) gave 62.0% at most, 3 registers above 60% and two free slots, judged at the clock tree only;
+- hold at fast: met by 4 ps at `scan_in[3]` in version 1.0, and missed by 0.0006 ns at `in_data[27]` in run 13, where the port budgets first referred to a register picked on extracted wires. The shorter delay cell of the timing ECO stage (after run 13) is listed in `signoff/pending` until a full run signs it off;
+- room for the late change: in run 13 three of the configuration bank's 14 registers lie above 60% local density (64.6% at most, 79.2% in version 1.0), because the bank lies among the register port's own flip-flops; every leaf has a free slot. Four arrangements have been tried (runs 12 and 13), and the miss stands in `signoff/pending` as `room-bank`;
 - the size is more than twice the planned 31,000 cells (`runs/01_first_placement.rst` gives the reason for keeping two units).
 
 ## Using it
