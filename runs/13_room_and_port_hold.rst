@@ -135,7 +135,7 @@ The room report (``make eco_room``, 20 um windows) on three of this run's databa
      - the same
      - the same
    * - Free slots on the leaves
-     - bank 1 and 1, ``u_lvu1`` acceptance 0
+     - ``u_lvu1`` acceptance 0
      - bank 1 and 1, acceptance 2 and 2
      - the same
      - the same
