@@ -168,7 +168,13 @@ The threshold's eight registers took the free slots on the bank's two leaves and
     PASS  frozen       9 of 9 items passed, 691 s
     PASS  mutants      2 of 2 items passed, 2042 s
 
-When this record was written, every other check of the ECO's sign-off had passed and its DRC was still running, so its verdict is SIGNOFF FAIL on slack at best. The ECO's rows in ``runs/signoff.csv`` are still run 12's, and the base's rows are this run's.
+Every other check passed, the full DRC deck too (3 of 3 items, 5571 s):
+
+.. code-block:: text
+
+    SIGNOFF FAIL chdec_eco (not signed off): 29 passed; failed: slack; not applicable: rebuilt, levels, faults, record
+
+Both revisions' rows in ``runs/signoff.csv`` are this run's.
 
 Not done
 --------
