@@ -174,6 +174,7 @@ Every other check passed, the full DRC deck too (3 of 3 items, 5571 s):
 
     SIGNOFF FAIL chdec_eco (not signed off): 29 passed; failed: slack; not applicable: rebuilt, levels, faults, record
 
+The ECO's own checks passed (``tools/xcheck`` 12 of 12 on the netlist, ``check_floorplan`` and ``check_scan`` 0 failed, ``check_clocks`` all passed, ``scan_shift`` PASS).
 Both revisions' rows in ``runs/signoff.csv`` are this run's.
 
 Not done
