@@ -111,9 +111,8 @@ foreach pin $slew_before {
 
 # HOLD
 # A delay cell goes in front of each endpoint still short of the margin, where setup leaves
-# room for it at the slow corner. An endpoint with less room takes the short delay cell, which
-# costs about 0.3 ns at slow and gives about 0.1 ns at fast. Ports and endpoints without room
-# for either are listed only.
+# room for it at the slow corner. An endpoint with less room takes the short delay cell.
+# Ports and endpoints without room for either are listed only.
 # The resizer times each net that it changed on its placement estimate and keeps the
 # extraction everywhere else, so no estimate is run again after the extraction.
 set delays 0
