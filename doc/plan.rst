@@ -632,6 +632,12 @@ The RTL patch adds the register to the configuration bank of ``u_regs`` and the 
 - The base netlist has no flip-flops for bits 3 and 7 of the held write data, because nothing in the base revision reads them. The ECO adds both on ``reg_clk``, beside the other hold flip-flops, so it adds 10 flip-flops in all.
 - A Yosys synthesis of the changed modules alone, mapped with ABC to the slow library, gave 53 cells more in ``chdec_regs`` (10 of them flip-flops) and 18 cells for one comparison with its CRC gate, about 90 cells for the two units together.
 
+The ECO's repair stage (``flow/scripts/eco_repair.tcl``) may change only the new cells and the nets that the patch changed.
+A new gate starts beside the drivers of the base nets that it reads, so that base nets, whose drivers the ECO may not resize, stay short.
+Where a cone's side inputs come from far away, this sends a late signal out and back: in run 16 the path from ``u_lvu0.u_traceback.last``, beside ``accept_q``, went about 600 um through three new gates placed at their side inputs, the repair left -0.159 ns on placement estimates, and the sign-off read -0.232 ns.
+The stage therefore straightens the worst path of each ECO endpoint still under the ECO's setup margin of 0.15 ns: the new cells on it move onto the line between the path's fixed cells, they are legalized with the base locked, and the repair runs again, in up to three rounds.
+On run 16's base database this took ``accept_q`` of ``u_lvu0`` from -0.159 to +0.219 ns on placement estimates in one round.
+
 Hand-off views
 --------------
 

@@ -74,7 +74,102 @@ puts "eco_repair: [llength $changed] nets changed, before $before"
 # Slew, capacitance, fanout and setup on the changed nets and new cells. The setup repair
 # also visits the base's failing endpoints, but can change nothing there.
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
+# STRAIGHTEN
+# A new gate starts beside the drivers of the base nets that it reads, so a cone whose side
+# inputs come from far away can send a late signal out and back: in run 16, the path from
+# u_lvu0.u_traceback.last, beside accept_q, went 600 um through three new gates placed at
+# their side inputs, and the repair left -0.159 ns. Where an ECO endpoint still misses the
+# margin, the new cells on its worst path are moved onto the line between the path's fixed
+# cells (each at the mean of its neighbours on the path), legalized with the base locked,
+# and repaired again. The side inputs then take the long wires; those nets are the ECO's
+# to buffer.
+proc path_chain {pin} {
+  set path [lindex [find_timing_paths -to $pin -path_delay max -sort_by_slack] 0]
+  set chain {}
+  foreach point [get_property $path points] {
+    set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+    if {$inst ne "NULL" && [lindex $chain end] ne $inst} {
+      lappend chain $inst
+    }
+  }
+  return $chain
+}
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+# A new gate is one of the patch's cells or one that the repair added; new registers stay.
+proc is_new_gate {inst} {
+  set name [$inst getName]
+  if {[lsearch -exact $::added $name] >= 0} {
+    return 0
+  }
+  return [expr {[string match eco_* $name] || ![info exists ::is_base($name)]}]
+}
+set straightened {}
+for {set round 1} {$round <= $::env(ECO_STRAIGHTEN_ROUNDS)} {incr round} {
+  set moved 0
+  foreach name $endpoints {
+    set pin [get_pins $name/D]
+    set slack [get_property $pin slack_max]
+    if {$slack >= $::env(ECO_SETUP_MARGIN)} {
+      continue
+    }
+    set chain [path_chain $pin]
+    array unset position
+    set movable {}
+    foreach inst $chain {
+      set position($inst) [inst_center $inst]
+      if {[is_new_gate $inst]} {
+        lappend movable $inst
+      }
+    }
+    if {![llength $movable]} {
+      continue
+    }
+    for {set sweep 0} {$sweep < 50} {incr sweep} {
+      for {set i 1} {$i < [llength $chain] - 1} {incr i} {
+        set inst [lindex $chain $i]
+        if {[lsearch -exact $movable $inst] < 0} {
+          continue
+        }
+        lassign $position([lindex $chain [expr {$i - 1}]]) x0 y0
+        lassign $position([lindex $chain [expr {$i + 1}]]) x1 y1
+        set position($inst) [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+      }
+    }
+    set names {}
+    foreach inst $movable {
+      lassign $position($inst) x y
+      set box [$inst getBBox]
+      $inst setLocation [expr {round($x - ([$box xMax] - [$box xMin]) / 2.0)}] \
+        [expr {round($y - ([$box yMax] - [$box yMin]) / 2.0)}]
+      lappend names [$inst getName]
+    }
+    lappend straightened [format "  round %d  %-44s setup %7.3f  moved %s" $round $name $slack [join $names " "]]
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+  set statuses {}
+  foreach inst [$block getInsts] {
+    if {![is_new_gate $inst]} {
+      lappend statuses $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  estimate_parasitics -placement
+  repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+}
+puts "eco_repair: straightened\n[join $straightened \n]"
 
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
@@ -156,6 +251,12 @@ puts $channel "eco_repair: [llength $changed] nets changed against the base"
 puts $channel "eco_repair: before $before"
 puts $channel "eco_repair: after $after"
 puts $channel "eco_repair: [llength $repair_cells] repair cells, $delays of them hold delay cells"
+puts $channel "Straightened paths (endpoint, its setup slack before, new cells moved onto the path's line)"
+if {[llength $straightened]} {
+  puts $channel [join $straightened \n]
+} else {
+  puts $channel "  none"
+}
 puts $channel "ECO endpoints"
 puts $channel [join [endpoint_slacks $endpoints] \n]
 close $channel
