@@ -241,7 +241,7 @@ In each step, for each state t:
 - the difference D = m1 - m0 is read as a 13-bit two's-complement number;
 - the decision bit is 1 when D is negative (the branch from p1 survives), and 0 otherwise, so a tie keeps p0;
 - the new path metric is m1 when the decision bit is 1, else m0;
-- the metric difference |D| is shifted right by the code's shift S with rounding, (|D| + 2^(S-1)) >> S for S > 0, and saturated at 7.
+- the metric difference ``|D|`` is shifted right by the code's shift S with rounding, ``(|D| + 2^(S-1)) >> S`` for S > 0, and saturated at 7.
 
 In the first K-1 steps every decision is forced to 0 and the stored difference is 0.
 Each state then starts from state 0, whose path metric is the only one that is real.
@@ -658,6 +658,9 @@ Two differences then remain, both outside the block:
 - Output load. A clock-to-output arc holds the whole path at the kit's table points of 1 fF and 93.6 fF and is interpolated between them, where flat timing computes the routed port net at its budget load. At slow in run 15 this reads up to 0.035 ns on the framer outputs.
 
 We allow 0.06 ns, the sum of the two. A fast model written with the slow corner loaded, the fault that the one-corner sessions avoid, is off by more than 0.5 ns and fails the check.
+
+This derivation does not hold as it stands. In runs 16 and 17 the slow figures of both revisions lay at -0.0598 to -0.0601 ns on the framer outputs, and run 17's ECO revision failed the check by 0.0001 ns at ``out_data[14]``.
+The disagreement changes sign with the direction on ``clk`` (inputs +0.033 ns, outputs -0.047 to -0.060 ns) and stays under 0.01 ns on ``reg_clk``, so most of it is a term of about 0.033 ns in the models' ``clk`` insertion, larger than the driver term above explains; its cause has not been found, and the allowance is to be derived again once it is (``runs/17_eco_straightened.rst``).
 
 Verification
 ------------

@@ -217,3 +217,13 @@ Flow runs
      - 0 router markers, 0 in the KLayout deck
      - 90,698 placed / 50.2% (sign-off)
      - ``16_room_moved_out.rst``
+   * - 17
+     - 1be171c (fresh clone, empty build folder)
+     - GDS, hand-off views and sign-off of both revisions, and the release run of each; SIGNOFF PASS for both from ``make signoff`` and from the release runs; the ECO's ``make handoff_check`` fails by 0.0001 ns at ``out_data[14]`` (slow), so ``make signoff`` exits 2 and no release is made
+     - +0.033
+     - 0
+     - +0.041 fast
+     - 0
+     - 0 router markers, 0 in the KLayout deck
+     - 90,651 placed / 50.2% (sign-off)
+     - ``17_eco_straightened.rst``

@@ -4,23 +4,23 @@ Chlef-CHDEC is the AMR speech-channel decoder of a 24-carrier GSM base-station b
 It takes deinterleaved soft frames on a 32-bit stream, decodes them in two list-Viterbi units with CRC screening (16- and 64-state recursive systematic codes of 3GPP TS 45.003, eight candidates in order of metric penalty), and sends status and speech bits to the framer on a second 32-bit stream.
 It is one flat level, `chdec`, on IHP SG13G2 at 133 MHz, with nine SRAMs, and is to be taken through one functional ECO on its routed database.
 
-<img src="runs/img/run14_final.png" alt="Routed layout, run 14" width="360">
+<img src="runs/img/run17_final.png" alt="Routed layout, run 17" width="360">
 
-**Status: release 1.1, commit a3e89ca. Both revisions of that release are signed off from a clean checkout: SIGNOFF PASS for `chdec` and for `chdec_eco`, each from `make signoff` and from its release run (run 14, commit af11189). The main line's flow has changed since, and has not yet given a signed-off run (runs 15 and 16 failed, see Open).**
+**Status: release 1.1, commit a3e89ca, is the last release (run 14, commit af11189: SIGNOFF PASS for `chdec` and `chdec_eco` from `make signoff` and from their release runs). The main line at 1be171c gives SIGNOFF PASS for both revisions from `make signoff` and from their release runs (run 17, `runs/17_eco_straightened.rst`), but the project's own hand-off check fails on the ECO revision by 0.0001 ns at `out_data[14]` (slow), so `make signoff` exits 2 and release 1.2 is not made (see Open).**
 
 | Release | Commit | Built commit, run | Base `chdec` | ECO `chdec_eco` |
 |---|---|---|---|---|
 | 1.0 | cf482d6 | 86d7da4, run 12 | SIGNOFF PASS (`make signoff` and release run) | SIGNOFF PASS (both) |
 | 1.1 | a3e89ca | af11189, run 14 | SIGNOFF PASS (both) | SIGNOFF PASS (both) |
 
-The repository carries no tags: a release is named by its commit, here and in `runs/index.rst`. Run 14 (`runs/14_clean_signoff.rst`) is one `make signoff` in a fresh clone of af11189 with an empty build folder, followed by `signoff run --release` for each revision on the same final databases. The release commit differs from af11189 only in this README, `doc/` and `runs/` (the records, and the figures that run 14's `--record` runs wrote to `runs/signoff.csv`), none of which is an input of the flow. The figures in the table below are run 14's. It is the first full run of the timing ECO stage's shorter delay cell (3a6bca3), which mends the hold miss of run 13 (`runs/13_room_and_port_hold.rst`, -0.0006 ns at `u_rx.write_data[27]`). Since release 1.0 the flow reads the constraints after the extraction in the timing ECO and final stages (b3eee20) and keeps room at the configuration bank and the acceptance registers (510a980, 6c44bd8). The RTL has not changed since commit 7f705c5.
+The repository carries no tags: a release is named by its commit, here and in `runs/index.rst`. Run 14 (`runs/14_clean_signoff.rst`) is one `make signoff` in a fresh clone of af11189 with an empty build folder, followed by `signoff run --release` for each revision on the same final databases; release 1.1's commit differs from af11189 only in this README, `doc/` and `runs/`, none of which is an input of the flow. Run 17 (`runs/17_eco_straightened.rst`) was made the same way from 1be171c, the release runs started as each revision's own sign-off began. The figures in the table below are run 17's, and `runs/signoff.csv` holds that run's figures of both revisions (run 17 is not a release). Since release 1.1 the flow moves the cells round the late change's registers out along their rows (d3bf51a), runs the timing ECO stage in two rounds (d88463a), writes and reads back the hand-off views (0c7b02d), places the route repair's clock repeaters in rounds (463302e) and straightens the ECO's late paths (1be171c). The RTL has not changed since commit 7f705c5.
 
 ## Targets and results
 
-| Target | Specification | Base `chdec`, run 14 | ECO `chdec_eco`, run 14 | Where |
+| Target | Specification | Base `chdec`, run 17 | ECO `chdec_eco`, run 17 | Where |
 |---|---|---|---|---|
-| Core clock, slow 1.08 V 125 C, 5% OCV, extracted | 133 MHz (7.518 ns) | met, +0.153 ns | met, +0.142 ns | sign-off |
-| Hold, every corner, both modes | 0 | met, +0.0354 ns at fast | met, +0.0357 ns at fast | sign-off |
+| Core clock, slow 1.08 V 125 C, 5% OCV, extracted | 133 MHz (7.518 ns) | met, +0.033 ns | met, +0.035 ns | sign-off |
+| Hold, every corner, both modes | 0 | met, +0.0412 ns at fast | met, +0.0415 ns at fast | sign-off |
 | Register port clock | 25 MHz | met in both modes | met | sign-off |
 | First-candidate latency, 12.2 kbit/s | at most 525 cycles | 523 | 523 | `test=latency` at sign-off |
 | Eight-candidate latency | at most 2,340 cycles | 2,308 | 2,308 | `test=latency` at sign-off |
@@ -29,12 +29,13 @@ The repository carries no tags: a release is named by its commit, here and in `r
 | Utilization | 48% at start | 50.2% routed (cells and macros over the core less the keep-out) | 50.2% routed | sign-off |
 | Keep-out | 6% square, 40% in, halfway up, Metal1 to Metal4 blocked | 507.8 x 510.3 um, 6.03%, centre at 0.400 and 0.500 | the same | `tools/check_floorplan` |
 | Slew, capacitance, port buffers | Liberty limits, a buffer at each port | met; every port buffered | met | sign-off |
-| Clock budget (`doc/plan.rst`) | `clk` mean at most 3.75 ns, skew 0.9 ns, word registers within 1.2 ns; `reg_clk` at most 1.0 ns, skew 0.1 ns | 3.265 ns, 0.742 ns, 0.469 to 0.814 ns; 0.347 ns, 0.015 ns | 3.266 ns, 0.741 ns, 0.469 to 0.814 ns; 0.351 ns, 0.016 ns | `tools/check_clocks` |
+| Clock budget (`doc/plan.rst`) | `clk` mean at most 3.75 ns, skew 0.9 ns, word registers within 1.2 ns; `reg_clk` at most 1.0 ns, skew 0.1 ns | met; word registers 0.628 to 0.894 ns; `reg_clk` 0.343 ns, 0.007 ns | met | `tools/check_clocks` |
 | DRC, LVS, antennas | no violation | pass | pass | sign-off |
-| Static IR drop | 3% per rail | 0.191% (2.29 mV) | 0.191% (2.29 mV) | sign-off |
-| Power, workload run | | 80.58 mW | 80.60 mW | sign-off |
-| Cells | about 31,000 planned | 76,534 after synthesis, 90,647 placed | 145 added, 0 moved (at most 200) | sign-off |
+| Static IR drop | 3% per rail | 0.268% (3.21 mV) | 0.269% (3.23 mV) | sign-off |
+| Power, workload run | | 81.00 mW | 81.02 mW | sign-off |
+| Cells | about 31,000 planned | 76,534 after synthesis, 90,651 placed | 145 added, 0 moved (at most 200) | sign-off |
 | Mutants caught | 85% of all, 70% of control | 90%, 90% | 90%, 95% | sign-off |
+| Hand-off views read back (`make handoff_check`) | chip-level timing within 0.06 ns of flat, per port | pass, -0.0600 ns at slow | **fail**, -0.0601 ns at `out_data[14]`, slow | own check |
 | Bench runs | at most 12 (sign-off's bench rule) | 11 | 12 | sign-off |
 
 ## What is closed and what is open
@@ -50,8 +51,9 @@ Closed:
 
 Open:
 - the five equivalent mutants stay listed in `signoff/pending` with their reasons from the RTL;
-- room for the late change is met on run 16's final database (the bank's registers at most 47.5% local density, against about 60%; the acceptance registers 15.9%; a free slot on every leaf), so `room-bank` has left `signoff/pending`. The step that makes it (d3bf51a) moves the cells within 10 um of those registers out along their rows after global placement; run 15's first form, which placed them again, scattered 128 of 145 cells and failed both sign-offs (`runs/15_room_full_run.rst`). Run 16's base sign-off missed only the clock slew at one register pin (164 ps against 150 ps, `runs/16_room_moved_out.rst`), which the route repair's clock repeater causes;
-- the main line's flow differs from release 1.1's in the room step, the timing ECO stage (two rounds, setup sizing; d88463a) and the hand-off views (0c7b02d), and no full run of it has signed off yet; the route repair now places clock repeaters in rounds (463302e), which cleared that slew on a copy of run 16's global route but has not been through a full run; the ECO revision of run 16 also misses setup at `accept_q` by 0.232 ns, where the ECO's smallest NAND drives a 330 um wire;
+- release 1.2: run 17 (1be171c) signs both revisions off, from `make signoff` and from the release runs, with the room target met and the clock slew and the ECO's setup at `accept_q` mended (route repair in rounds, 463302e; the ECO repair's path straightening, 1be171c: `accept_q` +0.214 ns, run 16 -0.232 ns). The hand-off check fails on the ECO revision by 0.0001 ns at `out_data[14]`: its allowance of 0.06 ns (`doc/plan.rst`, Hand-off views) does not hold as derived, since the models' `clk` insertion carries a term of about 0.033 ns whose cause has not been found. Until it is found and the models or the allowance mended on that ground, no release is made. `doc/integration.rst` still gives run 14's view figures, with the changes of the 1.2 views described;
+- room for the late change is met on the final databases of runs 16 and 17 (the bank's registers at most 47.5% local density, against about 60%; the acceptance registers 15.9%; a free slot on every leaf), so `room-bank` has left `signoff/pending`. The step that makes it (d3bf51a) moves the cells within 10 um of those registers out along their rows after global placement; run 15's first form, which placed them again, scattered 128 of 145 cells and failed both sign-offs (`runs/15_room_full_run.rst`). Run 16's base sign-off missed only the clock slew at one register pin (164 ps against 150 ps, `runs/16_room_moved_out.rst`), which the route repair's clock repeater caused; run 17 reads 134 ps at worst;
+- the main line's flow differs from release 1.1's in the room step, the timing ECO stage (two rounds, setup sizing; d88463a), the hand-off views (0c7b02d), the route repair's rounds (463302e) and the ECO repair's path straightening (1be171c); setup at slow has fallen from +0.153 ns (run 14) to +0.033 ns (run 17) on a traceback path through the room step's area, which is not yet explained;
 - the size is more than twice the planned 31,000 cells (`runs/01_first_placement.rst` gives the reason for keeping two units).
 
 ## Using it
