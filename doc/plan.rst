@@ -660,7 +660,7 @@ Two differences then remain, both outside the block:
 We allow 0.06 ns, the sum of the two. A fast model written with the slow corner loaded, the fault that the one-corner sessions avoid, is off by more than 0.5 ns and fails the check.
 
 This derivation does not hold as it stands. In runs 16 and 17 the slow figures of both revisions lay at -0.0598 to -0.0601 ns on the framer outputs, and run 17's ECO revision failed the check by 0.0001 ns at ``out_data[14]``.
-The disagreement changes sign with the direction on ``clk`` (inputs +0.033 ns, outputs -0.047 to -0.060 ns) and stays under 0.01 ns on ``reg_clk``, so most of it is a term of about 0.033 ns in the models' ``clk`` insertion, larger than the driver term above explains; its cause has not been found, and the allowance is to be derived again once it is (``runs/17_eco_straightened.rst``).
+The disagreement changes sign with the direction on ``clk`` (inputs +0.033 ns, outputs -0.047 to -0.060 ns) and stays under 0.01 ns on ``reg_clk``, so most of it is a term of about 0.033 ns in the models' ``clk`` insertion. A probe after run 17 traced it to the driving cell inside the models: the chip's own driver puts its slew on the pin, and the model takes it again as the input slew of the driver within, so its tree comes out late. With a sharp edge and the driver's nominal delay at the chip's clock ports, the inputs agreed within 0.0001 ns and the outputs within 0.027 ns, the output-load term alone (``runs/17_eco_straightened.rst``). The models and the allowance are to be mended on that ground; until then the check stands as written.
 
 Verification
 ------------

@@ -176,8 +176,19 @@ Read port by port at slow (ECO revision; the base's figures are within 0.0002 ns
      - -0.009 to -0.004
 
 The disagreement changes sign with the direction on ``clk`` and is small on ``reg_clk``, whose tree is a tenth as deep. So most of it is a term in the model's ``clk`` insertion of about 0.033 ns, which moves inputs one way and outputs the other, with the output load's part (0.013 ns more at 20 fF than at 10 fF) on top.
-The derivation allows 0.025 ns for the clock pins' driver and 0.035 ns for the output load; the clock term is larger than the driver alone explains, and its cause was not found in this session.
-The check and its allowance are left as they are: the miss stays open, the model's clock term is to be found and corrected, and only then can the allowance be derived again.
+The derivation allows 0.025 ns for the clock pins' driver and 0.035 ns for the output load; the clock term is larger than the driver alone explains.
+
+Two probes after the run, on copies of the check's scripts run against this run's ECO views at slow (``/tmp`` scripts through the flow's environment, not committed):
+
+- The flat session picks its own reference register (``u_rx.correlation[2][6]``), the views name ``u_lvu0.u_survivor.read_word[67]``. Timed flat with the hand-off SDC and its named registers instead, the disagreement stayed the same (-0.0600 ns at ``out_data[12]``, inputs +0.033 ns). The reference register is not the cause.
+- The chip's clock ports driven by a sharp edge (``set_input_transition 0``) with the driver's nominal delay from the hand-off step (0.1165 ns for ``clk``, 0.0348 ns for ``reg_clk``) as source latency, in place of the ``sg13g2_buf_8`` driving cell: every input then agreed within 0.0001 ns, and the outputs read -0.013 ns at 10 fF and -0.026 to -0.027 ns at 20 fF, the output-load term alone:
+
+.. code-block:: text
+
+    handoff_chip: slow, 162 ports, worst disagreement -0.0266 ns at out_data[12], tolerance 0.06 ns, 0 failed
+
+So the clock term comes from the models themselves: they are written with the constraints' driving cell on the clock pins, and the driver's delay is taken out of their arcs, but the chip's own driver puts its slew on the pin again, and the model takes it as the input slew of the driver inside it, which makes the tree about 0.033 ns later at slow.
+The mend, for a later change, is to write the models from a pin slew in place of the driving cell, or to state that the chip times the pin from an ideal edge, and then to derive the allowance again from the output-load term. The check and its allowance are left as they are in this run, and the miss stays open.
 
 Record and CI
 -------------

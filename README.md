@@ -51,7 +51,7 @@ Closed:
 
 Open:
 - the five equivalent mutants stay listed in `signoff/pending` with their reasons from the RTL;
-- release 1.2: run 17 (1be171c) signs both revisions off, from `make signoff` and from the release runs, with the room target met and the clock slew and the ECO's setup at `accept_q` mended (route repair in rounds, 463302e; the ECO repair's path straightening, 1be171c: `accept_q` +0.214 ns, run 16 -0.232 ns). The hand-off check fails on the ECO revision by 0.0001 ns at `out_data[14]`: its allowance of 0.06 ns (`doc/plan.rst`, Hand-off views) does not hold as derived, since the models' `clk` insertion carries a term of about 0.033 ns whose cause has not been found. Until it is found and the models or the allowance mended on that ground, no release is made. `doc/integration.rst` still gives run 14's view figures, with the changes of the 1.2 views described;
+- release 1.2: run 17 (1be171c) signs both revisions off, from `make signoff` and from the release runs, with the room target met and the clock slew and the ECO's setup at `accept_q` mended (route repair in rounds, 463302e; the ECO repair's path straightening, 1be171c: `accept_q` +0.214 ns, run 16 -0.232 ns). The hand-off check fails on the ECO revision by 0.0001 ns at `out_data[14]`: its allowance of 0.06 ns (`doc/plan.rst`, Hand-off views) does not hold as derived, since the models' `clk` insertion carries a term of about 0.033 ns. A probe after the run traced that term to the driving cell that the models carry inside them (the chip's driver's slew is applied a second time); the models and the allowance are still to be mended on that ground and the full run repeated, so no release is made. `doc/integration.rst` still gives run 14's view figures, with the changes of the 1.2 views described;
 - room for the late change is met on the final databases of runs 16 and 17 (the bank's registers at most 47.5% local density, against about 60%; the acceptance registers 15.9%; a free slot on every leaf), so `room-bank` has left `signoff/pending`. The step that makes it (d3bf51a) moves the cells within 10 um of those registers out along their rows after global placement; run 15's first form, which placed them again, scattered 128 of 145 cells and failed both sign-offs (`runs/15_room_full_run.rst`). Run 16's base sign-off missed only the clock slew at one register pin (164 ps against 150 ps, `runs/16_room_moved_out.rst`), which the route repair's clock repeater caused; run 17 reads 134 ps at worst;
 - the main line's flow differs from release 1.1's in the room step, the timing ECO stage (two rounds, setup sizing; d88463a), the hand-off views (0c7b02d), the route repair's rounds (463302e) and the ECO repair's path straightening (1be171c); setup at slow has fallen from +0.153 ns (run 14) to +0.033 ns (run 17) on a traceback path through the room step's area, which is not yet explained;
 - the size is more than twice the planned 31,000 cells (`runs/01_first_placement.rst` gives the reason for keeping two units).
