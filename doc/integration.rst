@@ -19,14 +19,15 @@ Setup is met by 0.153 ns at the slow corner in the base revision and by 0.142 ns
 Hand-off views
 --------------
 
-Release 1.2 changes the views in three ways, and the figures below are still those of release 1.1's views (run 14), written before these changes:
+Release 1.2 changes the views in four ways, and the figures below are still those of release 1.1's views (run 14), written before these changes:
 
 - The abstract obstructs Metal1 to Metal5 over the whole outline, except 0.60 um round each pin of the layer and the keep-out on Metal1 to Metal4. The views of run 14 obstructed only the extent of each layer's shapes (to x = 2355.68 um) and covered the pins too, which can block the chip router's access to them.
 - The timing models carry the block's on-chip variation. OpenSTA writes them without the 5% derates, and the hand-off step adds each port's share of them to its arcs ("Chlef-CHDEC plan", section Hand-off views). A clock-to-output arc carries the late share in the slow and typical models and the early share in the fast model, so output setup is taken from the slow model and output hold from the fast one.
 - The models count from the edge at the clock pin, with the tree inside them and the slew of the ``sg13g2_buf_8`` that the constraints assume at the pin. The views of run 14 were written from a sharp edge at the pin.
+- A clock-to-output table gives the delay at the load on the pin. The models of run 14 counted the constraints' port load a second time, so their output arcs were late by the table's slope times that load (about 0.027 ns at 20 fF at slow), which made output setup look worse and output hold better than the block's own timing.
 
 ``make handoff_check`` reads each revision's views back as chip integration will: the abstract from its file (``tools/check_abstract``), each mode's constraints on the netlist and slow parasitics, which must resolve without a warning, and for each corner a chip-level netlist built from the abstract, the timing model and the port budgets, timed against the block's flat timing port by port.
-On run 15's databases the two agree within 0.049 ns at slow and 0.020 ns at fast in both revisions, against an allowance of 0.06 ns, and a fast model written from the slow corner is off by up to 2.78 ns.
+On run 17's databases, with the views written again by the release's scripts, the two agree within 0.0013 ns at slow and 0.0006 ns at fast in both revisions, against an allowance of 0.01 ns ("Chlef-CHDEC plan", section Hand-off views), and a fast model written with the slow corner loaded is off by more than 0.5 ns.
 
 ``make handoff`` writes the views of a revision into the ``handoff`` folder of its build folder, from the final database and layout found there.
 The base revision uses the default build folder, and the ECO revision is handed off by the same rule with ``FLOW_BUILD`` set to its own build folder.

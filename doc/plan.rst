@@ -647,20 +647,19 @@ Chip integration places the block from its abstract and times it from its timing
 - Each mode's constraints must resolve on the block's netlist and slow parasitics without a warning. They name their reference registers after the parasitics are read, as the timing ECO and final stages do.
 - For each corner one session times the block flat with its own constraints, and another times a chip-level netlist: the abstract and the timing model, a register on each side of every signal port, the inputs driven through a ``sg13g2_buf_4``, the port budgets as the paths outside, and the chip's port registers clocked at the reference register's arrival (late at slow for setup, early at fast for hold). Setup at slow and hold at fast must agree port by port.
 
-The timing models need two corrections, which the hand-off step makes:
+The timing models need three corrections, which the hand-off step makes:
 
 - ``write_timing_model`` leaves ``set_timing_derate`` out. A model written with 5% and with 10% derates came out byte for byte the same as one with none, and at slow the chip read the ports 0.07 to 0.31 ns better than the block's own timing. The step therefore takes each port's slack with and without the derates, less the change at the reference register, whose clock stands for the chip's own tree, and adds the rest to the port's arcs. A clock-to-output arc serves both checks, and OpenSTA uses only one of two parallel arcs, so the slow and typical models carry the late share and the fast model the early one. Output setup must be taken from the slow model and output hold from the fast one.
-- Without the constraints' driving cell on the clock pins, the tree inside the model starts from a sharp edge, and at slow it came out 0.047 ns early at the first clock buffer. With the driving cell, ``write_timing_model`` counts its delay into every arc. The step therefore writes the model with the driving cell and takes its nominal delay (0.107 ns at slow in run 15) out of every arc, so that the arcs count from the edge at the pin.
+- Without the constraints' driving cell on the clock pins, the tree inside the model starts from a sharp edge, and at slow it came out 0.047 ns early at the first clock buffer. With the driving cell, ``write_timing_model`` counts its delay into every arc. The step therefore writes the model with the driving cell and takes its nominal delay (0.117 ns at slow in run 17) out of every arc, so that the arcs count from the edge at the pin.
+- A clock-to-output table at load C gave the block's own arrival at C plus the constraints' load on the port. At the budget load every output arc was late by the table's slope times that load: 0.027 ns at 20 fF and 0.013 ns at 10 fF at slow in run 17, and 0.0095 ns at 20 fF at fast, where it makes hold look better. The step moves each output's delay and transition tables back along their load axis by the constraints' load (``flow/scripts/handoff_ocv.py``), reading below the first table point along the first segment.
 
-Two differences then remain, both outside the block:
+The chip-level session clocks the block's clock pins with a sharp edge that arrives the driving cell's nominal delay after the chip's clock source, the edge that the models count from.
+An earlier check put the ``sg13g2_buf_8`` itself in front of the pin. It was timed on the model's lumped pin capacitance instead of the routed clock net, about 0.033 ns later at slow in run 17, which moved every ``clk`` input and output by that much in opposite directions.
 
-- The clock pins' driving cell. Flat timing computes it on the routed clock net with the derates (0.101 ns early and 0.112 ns late at slow in run 15), the chip on the model's lumped pin capacitance without them (0.125 ns). The difference, at most a fifth of the cell's delay or 0.025 ns at slow, moves every port of that clock alike.
-- Output load. A clock-to-output arc holds the whole path at the kit's table points of 1 fF and 93.6 fF and is interpolated between them, where flat timing computes the routed port net at its budget load. At slow in run 15 this reads up to 0.035 ns on the framer outputs.
-
-We allow 0.06 ns, the sum of the two. A fast model written with the slow corner loaded, the fault that the one-corner sessions avoid, is off by more than 0.5 ns and fails the check.
-
-This derivation does not hold as it stands. In runs 16 and 17 the slow figures of both revisions lay at -0.0598 to -0.0601 ns on the framer outputs, and run 17's ECO revision failed the check by 0.0001 ns at ``out_data[14]``.
-The disagreement changes sign with the direction on ``clk`` (inputs +0.033 ns, outputs -0.047 to -0.060 ns) and stays under 0.01 ns on ``reg_clk``, so most of it is a term of about 0.033 ns in the models' ``clk`` insertion. A probe after run 17 traced it to the driving cell inside the models: the chip's own driver puts its slew on the pin, and the model takes it again as the input slew of the driver within, so its tree comes out late. With a sharp edge and the driver's nominal delay at the chip's clock ports, the inputs agreed within 0.0001 ns and the outputs within 0.027 ns, the output-load term alone (``runs/17_eco_straightened.rst``). The models and the allowance are to be mended on that ground; until then the check stands as written.
+What remains is the port net's own wire. Flat timing takes its resistance from the parasitics and the model lumps the net into the pin's capacitance.
+On run 17's databases, with the views written again by these scripts, every port agreed within 0.0001 ns except the scan outputs, at most 0.0013 ns at slow and 0.0006 ns at fast, in both revisions.
+We allow 0.01 ns. That leaves room for longer port nets in a later layout and is well under the smallest fault that the check has found, the 0.013 ns load term at 10 fF.
+A fast model written with the slow corner loaded, the fault that the one-corner sessions avoid, is off by more than 0.5 ns and fails the check.
 
 Verification
 ------------

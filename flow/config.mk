@@ -200,7 +200,7 @@ TIMING_ECO_SETTINGS := ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAY
 export ABSTRACT_PIN_CLEARANCE := 0.60
 # How far a port's slack from the chip-level netlist may lie from its flat timing (doc/plan.rst,
 # Hand-off views).
-export HANDOFF_TOLERANCE := 0.06
+export HANDOFF_TOLERANCE := 0.01
 
 # LAYOUT STREAM
 export CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds

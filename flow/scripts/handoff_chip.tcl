@@ -135,9 +135,26 @@ foreach {clock period setup} {clk 7.518 0.225 reg_clk 40.0 1.2} {
 }
 set_propagated_clock [all_clocks]
 
-# The block's constraints take a sg13g2_buf_8 driving each clock pin, and the models leave it
-# out, so the chip's clock ports get the same driving cell.
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk reg_clk}]
+# The models count from the edge at the clock pin, with the slew of the constraints'
+# sg13g2_buf_8 already inside them, and the hand-off step took that cell's nominal delay out of
+# their arcs. The edge therefore reaches each clock pin sharp, that delay after the clock's
+# source. A driving cell here would be timed on the model's lumped pin capacitance instead of
+# the routed clock net and put its slew on the pin a second time.
+set_input_transition 0 [get_ports {clk reg_clk}]
+set channel [open $build/handoff_ocv_$corner.txt]
+set drivers {}
+foreach line [split [string trim [read $channel]] \n] {
+  if {[lindex $line 0] eq "clock"} {
+    dict set drivers [lindex $line 1] [lindex $line 2]
+  }
+}
+close $channel
+foreach clock {clk reg_clk} {
+  if {![dict exists $drivers $clock]} {
+    error "handoff_chip: handoff_ocv_$corner.txt gives no driving cell delay for $clock"
+  }
+  set_clock_latency -source [dict get $drivers $clock] [get_clocks $clock]
+}
 set_clock_groups -asynchronous -group {clk clk_outside} -group {reg_clk reg_clk_outside}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
@@ -163,6 +180,7 @@ source $::env(FLOW_SCRIPTS)/port_slack.tcl
 set worst 0.0
 set worst_port ""
 set failures 0
+set untimed 0
 set channel [open $check/chip_$corner.txt w]
 foreach port [lsort -dictionary [dict keys $flat]] {
   set expected [dict get $flat $port]
@@ -182,10 +200,13 @@ foreach port [lsort -dictionary [dict keys $flat]] {
   if {$verdict eq "FAIL"} {
     incr failures
   }
+  if {$verdict eq "untimed"} {
+    incr untimed
+  }
   puts $channel [format "%-14s %10s %10s %8s %s" $port $expected $slack $difference $verdict]
 }
 close $channel
-puts "handoff_chip: $corner, [dict size $flat] ports, worst disagreement $worst ns at $worst_port, tolerance $tolerance ns, $failures failed"
+puts "handoff_chip: $corner, [dict size $flat] ports ($untimed untimed in both), worst disagreement $worst ns at $worst_port, tolerance $tolerance ns, $failures failed"
 if {$failures} {
   exec cat $check/chip_$corner.txt >@ stdout
   error "handoff_chip: $failures ports disagree with flat timing at $corner"
