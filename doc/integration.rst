@@ -8,18 +8,19 @@ The chip feeds the block's supply from TopMetal2, which is otherwise left to the
 
 Every figure below names the run whose database it comes from.
 Run 11 built the routed databases of both revisions, and run 12, the release run of version 1.0, built them again from a clean checkout, identical to run 11's.
-Run 14 (commit af11189) built both revisions again from a clean checkout with the flow as it stands after version 1.0, so its databases differ from run 11's.
+Run 14 (commit af11189), the release run of version 1.1, built both revisions again from a clean checkout with the flow as it stands after version 1.0, so its databases differ from run 11's.
+Run 18 (commit 9087126), the release run of version 1.2, built them again from a clean checkout with the flow as it stands after version 1.1, so its databases differ from run 14's.
 Each run's ``make signoff`` built the base revision, made the ECO revision on the base's final database, wrote the views of both and signed both off side by side.
-A figure that run 14 changed names run 14. A figure that names run 11 alone belongs to version 1.0, and one that names runs 11 and 14 is the same in both.
+Run 18's figures are those of version 1.2, and runs 11 and 14 are named only where a figure is compared with version 1.0 or 1.1.
 A figure given for one revision only says which.
 
-Both revisions are signed off in run 14, by ``make signoff`` and by their release runs, as version 1.0 was in run 12.
-Setup is met by 0.153 ns at the slow corner in the base revision and by 0.142 ns in the ECO revision, hold by 0.035 ns at the fast corner in the base revision and by 0.036 ns in the ECO revision, and IR drop, DRC and LVS pass.
+Both revisions are signed off in run 18, by ``make signoff`` and by their release runs, as version 1.1 was in run 14.
+Setup is met by 0.033 ns at the slow corner in the base revision and by 0.035 ns in the ECO revision, hold by 0.041 ns at the fast corner in both revisions, and IR drop, DRC and LVS pass.
 
 Hand-off views
 --------------
 
-Release 1.2 changes the views in four ways, and the figures below are still those of release 1.1's views (run 14), written before these changes:
+Release 1.2 changes the views in four ways, and the figures below are those of its views, written in run 18:
 
 - The abstract obstructs Metal1 to Metal5 over the whole outline, except 0.60 um round each pin of the layer and the keep-out on Metal1 to Metal4. The views of run 14 obstructed only the extent of each layer's shapes (to x = 2355.68 um) and covered the pins too, which can block the chip router's access to them.
 - The timing models carry the block's on-chip variation. OpenSTA writes them without the 5% derates, and the hand-off step adds each port's share of them to its arcs ("Chlef-CHDEC plan", section Hand-off views). A clock-to-output arc carries the late share in the slow and typical models and the early share in the fast model, so output setup is taken from the slow model and output hold from the fast one.
@@ -27,10 +28,11 @@ Release 1.2 changes the views in four ways, and the figures below are still thos
 - A clock-to-output table gives the delay at the load on the pin. The models of run 14 counted the constraints' port load a second time, so their output arcs were late by the table's slope times that load (about 0.027 ns at 20 fF at slow), which made output setup look worse and output hold better than the block's own timing.
 
 ``make handoff_check`` reads each revision's views back as chip integration will: the abstract from its file (``tools/check_abstract``), each mode's constraints on the netlist and slow parasitics, which must resolve without a warning, and for each corner a chip-level netlist built from the abstract, the timing model and the port budgets, timed against the block's flat timing port by port.
-On run 17's databases, with the views written again by the release's scripts, the two agree within 0.0013 ns at slow and 0.0006 ns at fast in both revisions, against an allowance of 0.01 ns ("Chlef-CHDEC plan", section Hand-off views), and a fast model written with the slow corner loaded is off by more than 0.5 ns.
+In run 18 the two agree within 0.0013 ns at slow and 0.0006 ns at fast in both revisions, against an allowance of 0.01 ns ("Chlef-CHDEC plan", section Hand-off views).
+A fast model written with the slow corner loaded is off by more than 0.5 ns and fails the check.
 
-``make handoff`` writes the views of a revision into the ``handoff`` folder of its build folder, from the final database and layout found there.
-The base revision uses the default build folder, and the ECO revision is handed off by the same rule with ``FLOW_BUILD`` set to its own build folder.
+``make handoff_views`` writes the views of a revision into the ``handoff`` folder of its build folder, from the final database and layout found there.
+The base revision uses the default build folder, and the ECO revision is handed off by the same rule with ``FLOW_BUILD`` set to its own build folder. ``make handoff`` runs it for both.
 The rule does not build the database, so ``make final`` (or the ECO's flow) comes first, and a missing database stops it.
 The views are written again whenever the content of the database, the layout, the scripts, the kit views or the extraction settings changes.
 
@@ -84,28 +86,29 @@ The views are written again whenever the content of the database, the layout, th
 
 The port delays in the constraints refer to one register clock pin of each clock whose latency lies nearest the mean, so they are read with the block's netlist and parasitics.
 From release 1.2 on, the hand-off step picks that register after reading the final parasitics. Before, it picked it on wires estimated from placement.
-In runs 11 and 14 this is ``u_lvu0.u_survivor.read_word[217]/CLK`` for ``clk`` in both revisions, and for ``reg_clk`` it is ``u_regs.hold_address[0]/CLK`` in the base revision and ``u_reg_reset_sync.stage1/CLK`` in the ECO revision.
+In run 18 this is ``u_lvu0.u_survivor.read_word[67]/CLK`` for ``clk`` in both revisions, and for ``reg_clk`` it is ``u_regs.hold_wdata[1]/CLK`` in the base revision and ``u_regs.hold_address[0]/CLK`` in the ECO revision.
+The constraints of runs 11 and 14 named ``u_lvu0.u_survivor.read_word[217]/CLK`` for ``clk``, and ``u_regs.hold_address[0]/CLK`` (base) and ``u_reg_reset_sync.stage1/CLK`` (ECO) for ``reg_clk``.
 The models carry the functional mode only. Scan shift is timed at the chip on the netlist, parasitics and ``chdec_shift.sdc``.
 
-The views of runs 11 and 14 were written by the hand-off step of ``make signoff`` from each revision's final database.
-For runs 11 and 14 we checked them with short Python scripts that read each file as text, or the layout as a stream, and that were not kept. For run 11 no view was read back into KLayout, OpenROAD or OpenSTA.
-For run 14 the layout was read through KLayout's Python module, and no view was read into OpenROAD or OpenSTA. The table gives run 14's views.
-``tools/view_figures`` now reads the same figures from a revision's hand-off folder, and a release record keeps its output.
+The views of run 18 were written by the hand-off step of ``make signoff`` from each revision's final database.
+``tools/view_figures`` reads the figures in the table from each revision's hand-off folder. It parses every view as text, except the layout, which it reads through KLayout's Python module.
+``make handoff_check`` then reads the abstract, the constraints and the timing models back into OpenROAD and OpenSTA, as given above.
+The views of runs 11 and 14 were checked only by short scripts, not kept, that read each file as text and the layout as a stream, through KLayout for run 14. No view of either run was read into OpenROAD or OpenSTA.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Check
-     - Run 14, base revision
-     - Run 14, ECO revision
+     - Run 18, base revision
+     - Run 18, ECO revision
    * - Layout
-     - stream parsed, top cells and the extent of every shape
+     - stream read, top cells and the extent of every shape
      - one top cell ``chdec``, every shape within 2364.00 x 1818.18 um, the same bytes as the final layout
      - the same
    * - Abstract
-     - parsed
-     - 2364.00 x 1818.18 um, 170 pins (91 inputs, 77 outputs, VDD and VSS)
+     - parsed, and judged by ``tools/check_abstract``
+     - 2364.00 x 1818.18 um, 170 pins (91 inputs, 77 outputs, VDD and VSS), no failure
      - the same file, byte for byte
    * - Timing models
      - parsed
@@ -113,21 +116,21 @@ For run 14 the layout was read through KLayout's Python module, and no view was 
      - the same
    * - Netlists
      - instances counted by master, supply connections counted
-     - 90,656 instances (90,647 cells, 9 SRAMs) of 53 masters in both, VDD and VSS ports in ``chdec_pg.v`` only, where every supply pin of every instance is connected
-     - 90,739 instances (90,730 cells, 9 SRAMs) of 53 masters, otherwise the same
+     - 90,660 instances (90,651 cells, 9 SRAMs) of 53 masters in both, VDD and VSS ports in ``chdec_pg.v`` only, where every supply pin of every instance is connected
+     - 90,746 instances (90,737 cells, 9 SRAMs) of 53 masters, otherwise the same
    * - Parasitics
      - headers, and every capacitance and resistance compared with typical
-     - 90,103 nets in ns, pF and ohm. Slow is 1.110 and fast 0.890 times typical on every value, 786.9, 708.9 and 630.9 pF in all.
-     - 90,182 nets, the same units and factors, 792.9, 714.3 and 635.7 pF in all
+     - 90,095 nets in ns, pF and ohm. Slow is 1.110 and fast 0.890 times typical on every value, 787.6, 709.5 and 631.5 pF in all.
+     - 90,174 nets, the same units and factors, 793.6, 715.0 and 636.3 pF in all
    * - Constraints
-     - parsed
-     - the clocks, budgets, drivers and loads given under Clocks and Port budgets, in ``func`` and ``shift``. Not timed in OpenSTA.
+     - parsed, and read in OpenSTA on the netlist and slow parasitics
+     - the clocks, budgets, drivers and loads given under Clocks and Port budgets, in ``func`` and ``shift``, both resolved without a warning
      - the same, with its own reference pin for ``reg_clk``
 
-In run 14 the flow's ``timing_eco`` stage added 47 cells after the route repair, and both revisions have them.
-A ``sg13g2_buf_4`` drives each of eight SRAM inputs.
-A ``sg13g2_dlygate4sd3_1`` drives each of eight other SRAM inputs and of 26 inputs of ``u_rx`` registers, one of them the scan input of ``u_rx.frame_confidence[2]``.
-The shorter ``sg13g2_dlygate4sd1_1`` drives the other five, the data inputs of ``u_rx.write_data`` bits 24, 25, 27, 28 and 29.
+In run 18 the flow's ``timing_eco`` stage added 19 cells in two rounds after the route repair, and both revisions have them.
+A ``sg13g2_buf_4`` drives each of nine SRAM inputs.
+A ``sg13g2_dlygate4sd3_1`` drives each of three other SRAM inputs and of five inputs of ``u_rx`` registers, one of them the scan input of ``u_rx.frame_confidence[2]``.
+The shorter ``sg13g2_dlygate4sd1_1`` drives the other two, the data inputs of ``u_rx.write_data`` bits 24 and 25.
 
 Outline and pins
 ----------------
@@ -142,7 +145,7 @@ The table gives pin centres along the edge in the order of the pins, from the lo
    * - Edge, layer
      - Ports, in order
      - Pins
-     - Runs 11 and 14 (um)
+     - Run 18 (um)
    * - west, Metal3
      - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - 20
@@ -168,7 +171,7 @@ The table gives pin centres along the edge in the order of the pins, from the lo
      - 35
      - x 462.72 to 544.32
 
-The final layouts of both revisions in runs 11 and 14 have exactly these pins.
+The final layouts of both revisions in run 18 have exactly these pins, as those of runs 11 and 14 had.
 The ports themselves are specified in "Chlef-CHDEC interface", section Ports.
 
 Supply
@@ -184,7 +187,7 @@ The supply pins are the block's TopMetal1 straps, 4.0 um wide and running the fu
    * - Pin
      - Layer
      - Straps
-     - Runs 11 and 14, left edges (um)
+     - Run 18, left edges (um)
    * - VSS
      - TopMetal1
      - 31 at a 75.6 um pitch
@@ -201,22 +204,22 @@ Layers
    :header-rows: 1
 
    * - Layer
-     - Use in the block, run 14, base revision
+     - Use in the block, run 18, base revision
      - Abstract
    * - Metal1
      - standard-cell rails and pins
      - obstructed, except over the keep-out
    * - Metal2
-     - signals (1,638.1 mm), north pins and SRAM signal pins
+     - signals (1,645.7 mm), north pins and SRAM signal pins
      - obstructed, except over the keep-out
    * - Metal3
-     - signals (2,215.7 mm) and west pins
+     - signals (2,225.7 mm) and west pins
      - obstructed, except over the keep-out
    * - Metal4
-     - signals (251.5 mm) and SRAM supply pins
+     - signals (244.7 mm) and SRAM supply pins
      - obstructed, except over the keep-out
    * - Metal5
-     - signals (289.4 mm) and supply straps across the survivor SRAMs
+     - signals (280.8 mm) and supply straps across the survivor SRAMs
      - obstructed over the whole block
    * - TopMetal1
      - supply straps, which are the supply pins
@@ -225,9 +228,10 @@ Layers
      - nothing, and no shape in the layout of either revision
      - free for the chip
 
-The wire lengths are those of the base revision's sign-off in run 14.
-Measured along the routes of its final layout in run 14, the ECO revision has 1,640.5, 2,229.5, 265.4 and 289.6 mm on Metal2 to Metal5.
-In the views of run 14 the obstructions end at x = 2355.68 um, the east side of the last VDD strap, so a strip of 8.32 um along the east edge is open on every layer. Nothing of the block lies there. From release 1.2 on, Metal1 to Metal5 are obstructed up to the east edge.
+The wire lengths are those of the base revision's sign-off in run 18.
+The ECO revision's sign-off in run 18 gives 1,648.2, 2,238.9, 257.8 and 281.3 mm on Metal2 to Metal5.
+In the views of run 18 Metal1 to Metal5 are obstructed up to the east edge. The TopMetal1 obstruction ends at x = 2355.68 um, the east side of the last VDD strap, so a strip of 8.32 um along the east edge is open on TopMetal1. Nothing of the block lies there.
+In the views of run 14 that strip was open on every layer.
 
 Process-monitor keep-out
 ------------------------
@@ -238,7 +242,7 @@ The keep-out for the chip's process monitor is a square hole in the block.
    :header-rows: 1
 
    * - Figure
-     - Runs 11 and 14
+     - Run 18
    * - Position
      - x 691.68 to 1199.52 um, y 653.94 to 1164.24 um
    * - Size
@@ -248,13 +252,13 @@ The keep-out for the chip's process monitor is a square hole in the block.
    * - Blocked for the block
      - placement, Metal1 to Metal4
    * - Block layers above it
-     - TopMetal1 supply straps every 37.8 um, and Metal5 wires of 46 nets (23 of them clock nets), with 23.4 mm of Metal5 inside the keep-out
+     - TopMetal1 supply straps every 37.8 um, and Metal5 wires. Runs 11 and 14 had 46 such nets (23 of them clock nets) with 23.4 mm of Metal5 inside the keep-out. Run 18's were not counted.
 
-The figures hold for both revisions, read from their final layouts.
+The figures hold for both revisions.
 The abstract leaves the keep-out open on Metal1 to Metal4, so the monitor's shapes and wires there meet no obstruction of the block.
 The outline of the abstract still covers the keep-out, so the chip's placement must let the monitor overlap it.
 The monitor can take its supply from the VDD and VSS straps that cross it.
-How its signals leave the keep-out is not settled yet. The block's Metal5 wires and TopMetal1 straps cross it, and the abstract obstructs both layers over the whole block.
+How its signals leave the keep-out is not settled yet. The block's Metal5 wires and TopMetal1 straps cross it, and the abstract obstructs both layers over it.
 
 Clocks
 ------
@@ -266,26 +270,26 @@ Clocks
      - Period, ``func``
      - Period, ``shift``
      - Uncertainty, setup / hold
-     - Mean arrival at the registers, slow / typ / fast, run 14 sign-off
-     - Insertion at the pin, rising edge, min to max, slow / typ / fast, run 14 models
+     - Mean arrival at the registers, slow / typ / fast, run 18 sign-off
+     - Insertion at the pin, rising edge, min to max, slow / typ / fast, run 18 models
    * - ``clk``
      - 7.518 ns (133 MHz)
      - 40 ns
      - 0.225 / 0.05 ns
-     - 3.132 / 2.018 / 1.392 ns
-     - 2.63 to 3.72 / 1.70 to 2.41 / 1.14 to 1.64 ns
+     - 3.153 / 2.024 / 1.393 ns
+     - 2.68 to 3.85 / 1.72 to 2.47 / 1.19 to 1.67 ns
    * - ``reg_clk``
      - 40 ns (25 MHz)
      - 40 ns
      - 1.2 / 0.05 ns
-     - 0.330 / 0.209 / 0.141 ns
-     - 0.26 to 0.28 / 0.17 to 0.18 / 0.11 to 0.13 ns
+     - 0.326 / 0.206 / 0.138 ns
+     - 0.288 to 0.295 / 0.181 to 0.186 / 0.120 to 0.125 ns
 
-The arrivals are the base revision's. The ECO revision's from the run 14 sign-off are 3.133 / 2.018 / 1.392 ns for ``clk`` and 0.333 / 0.211 / 0.143 ns for ``reg_clk``.
-Its models of run 14 give the same insertion as the base's to within 0.002 ns. The project's clock check (``tools/check_clocks``) of run 14 gives a mean ``clk`` latency at the slow corner of 3.265 ns in the base revision and 3.266 ns in the ECO revision, over the registers other than the survivor word registers. For ``reg_clk`` it gives 0.347 ns in the base revision and 0.351 ns in the ECO revision.
+The arrivals are the base revision's. The ECO revision's from the run 18 sign-off are 3.154 / 2.024 / 1.393 ns for ``clk`` and 0.329 / 0.208 / 0.139 ns for ``reg_clk``.
+Its models of run 18 give the same insertion as the base's to within 0.007 ns. The project's clock check (``tools/check_clocks``) of run 18 gives a mean ``clk`` latency at the slow corner of 3.274 ns in the base revision and 3.275 ns in the ECO revision, over the registers other than the survivor word registers. For ``reg_clk`` it gives 0.343 ns in the base revision and 0.346 ns in the ECO revision.
 
 - The two clocks are asynchronous. The register port's handshake needs a ``reg_clk`` period of at least 1.5 ``clk`` periods ("Chlef-CHDEC interface", section Register port).
-- Every register, clock gate and SRAM of the block is on one of the two trees, which start at the pins. The base revision's sign-off in run 14 gives 1.069 ns of skew on ``clk`` across its registers. Without the 512 survivor word registers, which are clocked late by design, the project's clock check gives 0.742 ns at the slow corner in run 14.
+- Every register, clock gate and SRAM of the block is on one of the two trees, which start at the pins. The base revision's sign-off in run 18 gives 1.160 ns of skew on ``clk`` across its registers. Without the 512 survivor word registers, which are clocked late by design, the project's clock check gives 0.796 ns at the slow corner in run 18.
 - The constraints assume a ``sg13g2_buf_8`` driving each clock pin. The models leave that driver out, and their arcs count from the edge at the clock pin, with the tree inside them.
 - The chip's tree must take ``clk`` and ``reg_clk`` as sinks with the insertion above, so that the chip's registers on either side of a port are clocked together with the block's registers.
 - The port budgets count from the reference register that the constraints name. Its late arrival counts for setup and its early arrival for hold, so the chip's registers at the ports must see their clock at those times, with the chip's own variation on its tree. The hand-off check clocks them so.
@@ -371,41 +375,41 @@ In ``shift`` every budget is 16.0 / 0.0 ns, and ``rst_n`` and ``reg_rst_n`` are 
 Inputs are driven by a ``sg13g2_buf_4`` in the constraints.
 ``scan_en`` and ``test_mode`` are held constant in both modes, so they have no arcs in the models.
 In the base revision ``reg_wdata`` bits 3, 7 and 14 to 31 are not read, and ``reg_rdata`` bits 16 to 31 are always 0, so they have no arcs either.
-The ECO revision also reads bits 3 and 7 into ACCEPT_THRESHOLD, and its models of runs 11 and 14 have arcs on them.
+The ECO revision also reads bits 3 and 7 into ACCEPT_THRESHOLD, and its models of run 18 have arcs on them.
 
 The models give the block's side of these budgets at the clock pin.
-Because the tree inside takes 2.63 to 3.72 ns at the slow corner in the run 14 models, the inputs on ``clk`` need up to 2.27 ns of hold at the pin, which is met when the chip clocks its side at the block's mean arrival.
+Because the tree inside takes 2.68 to 3.85 ns at the slow corner in the run 18 models, the inputs on ``clk`` need up to 2.58 ns of hold at the pin, which is met when the chip clocks its side at the block's mean arrival.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface, run 14 models, base revision
+   * - Interface, run 18 models, base revision
      - Setup at the pin, slow / typ / fast (ns)
      - Hold at the pin, slow / typ / fast (ns)
      - Clock to output at the load, slow / typ / fast (ns)
    * - Soft input
-     - 0.48 / 0.19 / 0.03
-     - 2.27 / 1.50 / 1.06
-     - 4.51 to 4.55 / 2.87 to 2.90 / 1.95 to 1.96
+     - 0.59 / 0.29 / 0.11
+     - 2.58 / 1.68 / 1.17
+     - 4.77 to 4.80 / 3.01 to 3.04 / 1.84 to 1.85
    * - Framer
-     - -0.50 / -0.45 / -0.39
-     - 2.05 / 1.36 / 0.97
-     - 4.32 to 4.72 / 2.75 to 2.98 / 1.87 to 2.00
+     - -0.33 / -0.32 / -0.28
+     - 2.29 / 1.50 / 1.04
+     - 4.60 to 5.07 / 2.91 to 3.19 / 1.77 to 1.92
    * - Register port
-     - 1.65 / 0.99 / 0.63
-     - -0.23 / -0.13 / -0.08
-     - 0.76 to 0.99 / 0.48 to 0.62 / 0.33 to 0.41
+     - 1.79 / 1.08 / 0.69
+     - -0.17 / -0.11 / -0.07
+     - 0.81 to 1.09 / 0.51 to 0.67 / 0.30 to 0.39
    * - Core scan chains
-     - -1.71 / -1.16 / -0.83
-     - 2.19 / 1.45 / 1.03
-     - 3.36 to 4.16 / 2.18 to 2.67 / 1.52 to 1.83
+     - -1.57 / -1.05 / -0.74
+     - 2.48 / 1.61 / 1.13
+     - 3.60 to 4.38 / 2.33 to 2.80 / 1.44 to 1.71
    * - Register-port scan chain
-     - 0.52 / 0.29 / 0.18
-     - -0.36 / -0.21 / -0.12
-     - 0.85 to 0.89 / 0.56 to 0.58 / 0.39 to 0.40
+     - 0.58 / 0.33 / 0.21
+     - -0.34 / -0.20 / -0.12
+     - 0.94 to 0.98 / 0.61 to 0.63 / 0.37 to 0.38
 
 Setup and hold are the largest over the interface's inputs and both edges. Clock to output is the range over its outputs and both edges at the load in the budget table.
-The ECO revision's models of run 14 lie within 0.024 ns of these figures, except setup at the register port, which is 1.71 / 1.03 / 0.66 ns.
+The ECO revision's models of run 18 lie within 0.020 ns of these figures, except setup at the register port, which is 1.85 / 1.11 / 0.71 ns.
 
 Resets
 ------
@@ -434,8 +438,8 @@ The chains of the ECO revision differ from the base's, because its new flip-flop
 
    * - Chains
      - Clock
-     - Flip-flops each, runs 11 and 14, base revision
-     - Flip-flops each, runs 11 and 14, ECO revision
+     - Flip-flops each, run 18, base revision
+     - Flip-flops each, run 18, ECO revision
      - In, out
    * - 0 to 7
      - ``clk``
@@ -449,12 +453,12 @@ The chains of the ECO revision differ from the base's, because its new flip-flop
      - ``scan_in[8]``, ``scan_out[8]``
 
 - Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 25 MHz. A full load takes 889 shift cycles in the base revision and 897 in the ECO revision.
-- The chains hold all 7,155 flip-flops of the base revision and all 7,165 of the ECO revision. The shift simulation through every chain passed on both netlists of runs 11 and 14.
+- The chains hold all 7,155 flip-flops of the base revision and all 7,165 of the ECO revision. The shift simulation through every chain passed on both netlists of run 18.
 - In shift the clock gates are open, the reset synchronizers are bypassed, and ``rst_n`` and ``reg_rst_n`` must be held high.
 - Each chain ends on a flip-flop with a reset, so every ``scan_out`` is known once a reset has been asserted.
 - The nine SRAMs are not on the chains. Their test pins are tied off inside the block.
 - Only ``func`` and ``shift`` are timed. Capture (``scan_en`` at 0, ``test_mode`` at 1) has no constraints of its own.
-- Every scan input drives a ``sg13g2_buf_4`` port buffer ahead of its chain. In the netlists of runs 11 and 14 of both revisions ``scan_in[8]`` drives its buffer (``scan_in_buffer_8``) directly, while ``scan_in[0]``, ``scan_in[1]``, ``scan_in[2]`` and ``scan_in[4]`` pass a hold delay cell (``sg13g2_dlygate4sd3_1``) first.
+- Every scan input drives a ``sg13g2_buf_4`` port buffer ahead of its chain. In the netlists of run 18 of both revisions ``scan_in[8]`` drives its buffer (``scan_in_buffer_8``) directly, while ``scan_in[0]``, ``scan_in[1]``, ``scan_in[2]`` and ``scan_in[4]`` pass a hold delay cell (``sg13g2_dlygate4sd3_1``) first.
 
 Power and IR drop
 -----------------
@@ -463,35 +467,35 @@ Power and IR drop
    :header-rows: 1
 
    * - Figure
-     - Run 14 sign-off, base revision
-     - Run 14 sign-off, ECO revision
+     - Run 18 sign-off, base revision
+     - Run 18 sign-off, ECO revision
    * - Power on the workload run, typical corner (1.20 V, 25 C)
-     - 80.6 mW
-     - 80.6 mW
+     - 81.0 mW
+     - 81.0 mW
    * - Internal, switching, leakage
-     - 64.2, 16.3, 0.02 mW
-     - 64.2, 16.3, 0.02 mW
+     - 64.6, 16.4, 0.02 mW
+     - 64.6, 16.4, 0.02 mW
    * - Clock network, registers, logic, SRAMs
-     - 36.2, 26.0, 6.0, 12.4 mW
-     - 36.2, 26.0, 6.0, 12.4 mW
+     - 36.6, 26.0, 6.0, 12.4 mW
+     - 36.6, 26.0, 6.0, 12.4 mW
    * - Mean supply current at 1.20 V (power divided by the voltage)
-     - 67.1 mA
-     - 67.2 mA
+     - 67.5 mA
+     - 67.5 mA
    * - Workload length and energy
-     - 423.2 us, 34.1 uJ
-     - 423.2 us, 34.1 uJ
+     - 423.2 us, 34.3 uJ
+     - 423.2 us, 34.3 uJ
    * - Static IR drop, worst, VDD
      - 1.82 mV (0.15%)
      - 1.82 mV (0.15%)
    * - Static IR drop, worst, VSS
-     - 2.29 mV (0.19%)
-     - 2.29 mV (0.19%)
+     - 3.21 mV (0.27%)
+     - 3.23 mV (0.27%)
 
 The workload is the testbench's sustained run of 48 full-rate frames with eight candidates each, and its activity is annotated on the routed netlist with typical parasitics.
 The activity comes from a simulation without cell delays, so glitch power is left out.
 The drop was computed at that power with the supply held ideal at the TopMetal1 pins.
 The specification allows 3% per rail, and the chip's drop up to these pins adds to the block's.
-With the run 14 figures the chip's grid has 2.85% on VDD and 2.81% on VSS left at the block's pins (34.2 and 33.7 mV at 1.20 V), in either revision.
+With the run 18 figures the chip's grid has 2.85% on VDD and 2.73% on VSS left at the block's pins (34.2 and 32.8 mV at 1.20 V), in either revision.
 
 Registers
 ---------
@@ -521,19 +525,19 @@ Both revisions are delivered. The ECO revision adds the stricter candidate rule 
      - that of the base revision, beat for beat, because a penalty is 6 bits wide
    * - Outline, pins, supply pins, keep-out, SRAMs, clock tree, grid
      - as above
-     - the same, as the ECO adds or moves at most 200 cells. In runs 11 and 14 the two abstracts are identical, and the final layouts have the same pins, keep-out and SRAM placements.
-   * - Instances in the netlist, run 14
-     - 90,656
-     - 90,739
-   * - Scan chains, runs 11 and 14
+     - the same, as the ECO adds or moves at most 200 cells. In run 18 the two abstracts are identical, and the final layouts have the same pins, keep-out and SRAM placements.
+   * - Instances in the netlist, run 18
+     - 90,660
+     - 90,746
+   * - Scan chains, run 18
      - as above
      - the 10 new flip-flops join existing chains on existing clock leaves, so chain 6 has 897 and chain 8 has 45
-   * - Timing models, run 14
+   * - Timing models, run 18
      - as in Port budgets
-     - arcs on ``reg_wdata`` bits 3 and 7 too, setup at the register port 1.71 / 1.03 / 0.66 ns, and ``reg_clk`` budgets referred to ``u_reg_reset_sync.stage1/CLK``
+     - arcs on ``reg_wdata`` bits 3 and 7 too, setup at the register port 1.85 / 1.11 / 0.71 ns, and ``reg_clk`` budgets referred to ``u_regs.hold_address[0]/CLK``
    * - Views and figures
-     - ``make handoff``, run 14
-     - ``make handoff`` with the ECO's build folder, run 14
+     - ``make handoff_views``, run 18
+     - ``make handoff_views`` with the ECO's build folder, run 18
 
 A chip laid out for one revision takes the other without a change to its floorplan, pins, supply or clocking.
 The layout, netlists, parasitics, timing models and constraints are exchanged together, because they describe one database.

@@ -190,6 +190,8 @@ Two probes after the run, on copies of the check's scripts run against this run'
 So the clock term comes from the models themselves: they are written with the constraints' driving cell on the clock pins, and the driver's delay is taken out of their arcs, but the chip's own driver puts its slew on the pin again, and the model takes it as the input slew of the driver inside it, which makes the tree about 0.033 ns later at slow.
 The mend, for a later change, is to write the models from a pin slew in place of the driving cell, or to state that the chip times the pin from an ideal edge, and then to derive the allowance again from the output-load term. The check and its allowance are left as they are in this run, and the miss stays open.
 
+The cause given above is not right in its detail: the models' clock-tree arcs are scalar and take no input slew. Run 18's record gives the cause as found later, the ``sg13g2_buf_8`` of the check timed on the model's lumped pin capacitance, and the output-load term as the models' own fault.
+
 Record and CI
 -------------
 

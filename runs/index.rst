@@ -227,3 +227,13 @@ Flow runs
      - 0 router markers, 0 in the KLayout deck
      - 90,651 placed / 50.2% (sign-off)
      - ``17_eco_straightened.rst``
+   * - 18
+     - 9087126 (fresh clone, empty build folder; release 1.2)
+     - GDS, hand-off views and sign-off of both revisions, and the release run of each; SIGNOFF PASS for both from ``make signoff`` and from the release runs, own checks and the hand-off check pass on both; every database identical to run 17's
+     - +0.033
+     - 0
+     - +0.041 fast
+     - 0
+     - 0 router markers, 0 in the KLayout deck
+     - 90,651 placed / 50.2% (sign-off)
+     - ``18_release_1_2.rst``

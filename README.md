@@ -4,20 +4,21 @@ Chlef-CHDEC is the AMR speech-channel decoder of a 24-carrier GSM base-station b
 It takes deinterleaved soft frames on a 32-bit stream, decodes them in two list-Viterbi units with CRC screening (16- and 64-state recursive systematic codes of 3GPP TS 45.003, eight candidates in order of metric penalty), and sends status and speech bits to the framer on a second 32-bit stream.
 It is one flat level, `chdec`, on IHP SG13G2 at 133 MHz, with nine SRAMs, and is to be taken through one functional ECO on its routed database.
 
-<img src="runs/img/run17_final.png" alt="Routed layout, run 17" width="360">
+<img src="runs/img/run18_final.png" alt="Routed layout, run 18" width="360">
 
-**Status: release 1.1, commit a3e89ca, is the last release (run 14, commit af11189: SIGNOFF PASS for `chdec` and `chdec_eco` from `make signoff` and from their release runs). The main line at 1be171c gives SIGNOFF PASS for both revisions from `make signoff` and from their release runs (run 17, `runs/17_eco_straightened.rst`), but the project's own hand-off check fails on the ECO revision by 0.0001 ns at `out_data[14]` (slow), so `make signoff` exits 2 and release 1.2 is not made (see Open).**
+**Status: release 1.2 is the last release (run 18, built commit 9087126: SIGNOFF PASS for `chdec` and `chdec_eco` from `make signoff` and from their release runs, with the project's own checks and the hand-off check passing on both).**
 
 | Release | Commit | Built commit, run | Base `chdec` | ECO `chdec_eco` |
 |---|---|---|---|---|
 | 1.0 | cf482d6 | 86d7da4, run 12 | SIGNOFF PASS (`make signoff` and release run) | SIGNOFF PASS (both) |
 | 1.1 | a3e89ca | af11189, run 14 | SIGNOFF PASS (both) | SIGNOFF PASS (both) |
+| 1.2 | the commit that adds run 18's record | 9087126, run 18 | SIGNOFF PASS (both) | SIGNOFF PASS (both) |
 
-The repository carries no tags: a release is named by its commit, here and in `runs/index.rst`. Run 14 (`runs/14_clean_signoff.rst`) is one `make signoff` in a fresh clone of af11189 with an empty build folder, followed by `signoff run --release` for each revision on the same final databases; release 1.1's commit differs from af11189 only in this README, `doc/` and `runs/`, none of which is an input of the flow. Run 17 (`runs/17_eco_straightened.rst`) was made the same way from 1be171c, the release runs started as each revision's own sign-off began. The figures in the table below are run 17's, and `runs/signoff.csv` holds that run's figures of both revisions (run 17 is not a release). Since release 1.1 the flow moves the cells round the late change's registers out along their rows (d3bf51a), runs the timing ECO stage in two rounds (d88463a), writes and reads back the hand-off views (0c7b02d), places the route repair's clock repeaters in rounds (463302e) and straightens the ECO's late paths (1be171c). The RTL has not changed since commit 7f705c5.
+The repository carries no tags: a release is named by its commit, here and in `runs/index.rst`. Run 18 (`runs/18_release_1_2.rst`) is one `make signoff` in a fresh clone of 9087126 with an empty build folder, with `signoff run --release` for each revision on the same final databases, started as each revision's own sign-off began. Release 1.2's commit differs from 9087126 only in this README, `doc/` and `runs/`, none of which is an input of the flow. The figures in the table below are run 18's, and `runs/signoff.csv` holds that run's figures of both revisions. Against release 1.1 the flow moves the cells round the late change's registers out along their rows (d3bf51a), runs the timing ECO stage in two rounds (d88463a), writes and reads back the hand-off views (0c7b02d, 9087126), places the route repair's clock repeaters in rounds (463302e) and straightens the ECO's late paths (1be171c). The RTL has not changed since commit 7f705c5.
 
 ## Targets and results
 
-| Target | Specification | Base `chdec`, run 17 | ECO `chdec_eco`, run 17 | Where |
+| Target | Specification | Base `chdec`, run 18 | ECO `chdec_eco`, run 18 | Where |
 |---|---|---|---|---|
 | Core clock, slow 1.08 V 125 C, 5% OCV, extracted | 133 MHz (7.518 ns) | met, +0.033 ns | met, +0.035 ns | sign-off |
 | Hold, every corner, both modes | 0 | met, +0.0412 ns at fast | met, +0.0415 ns at fast | sign-off |
@@ -35,7 +36,7 @@ The repository carries no tags: a release is named by its commit, here and in `r
 | Power, workload run | | 81.00 mW | 81.02 mW | sign-off |
 | Cells | about 31,000 planned | 76,534 after synthesis, 90,651 placed | 145 added, 0 moved (at most 200) | sign-off |
 | Mutants caught | 85% of all, 70% of control | 90%, 90% | 90%, 95% | sign-off |
-| Hand-off views read back (`make handoff_check`) | chip-level timing within 0.06 ns of flat, per port | pass, -0.0600 ns at slow | **fail**, -0.0601 ns at `out_data[14]`, slow | own check |
+| Hand-off views read back (`make handoff_check`) | chip-level timing within 0.01 ns of flat, per port (`doc/plan.rst`, Hand-off views) | pass, +0.0013 ns at slow, -0.0005 ns at fast | pass, +0.0012 ns at slow, -0.0006 ns at fast | own check |
 | Bench runs | at most 12 (sign-off's bench rule) | 11 | 12 | sign-off |
 
 ## What is closed and what is open
@@ -47,13 +48,14 @@ Closed:
 - the outline, frozen at RTL freeze, and the flow from synthesis to GDS with a content stamp on every stage; `make handoff` writes the views of both revisions;
 - setup at the slow corner, the select tree's slew, the scan inputs' port buffers and the clock budget (runs 09 and 10), and hold and slew at the SRAM inputs with the timing ECO stage (run 11);
 - release 1.0: the sign-off of both revisions in run 12, from `make signoff` and from their release runs, with the project's own checks on both; the ECO adds 143 cells and moves none, with the SRAMs, clock tree, grid, ports and outline unchanged.
-- the sign-off of both revisions from a clean checkout in run 14, from `make signoff` and from their release runs, with the project's own checks on both; hold at fast is met by 0.0354 ns (`u_lvu1.u_acs.word_index[4]` to an SRAM address pin), and the timing ECO stage skipped no endpoint. The ECO adds 145 cells and moves none.
+- release 1.1: the sign-off of both revisions from a clean checkout in run 14, from `make signoff` and from their release runs, with the project's own checks on both; hold at fast is met by 0.0354 ns (`u_lvu1.u_acs.word_index[4]` to an SRAM address pin), and the timing ECO stage skipped no endpoint. The ECO adds 145 cells and moves none.
+- release 1.2: the sign-off of both revisions from a clean checkout in run 18, from `make signoff` and from their release runs, with the project's own checks on both. The room target is met on the final database (the bank's registers at most 47.5% local density, the acceptance registers 15.9%, a free slot on every leaf), so `room-bank` has left `signoff/pending`; the clock slew (134 ps) and the ECO's setup at `accept_q` (+0.214 ns) are mended. The hand-off views are read back as chip integration reads them: the abstract from its file, each mode's constraints on the netlist and parasitics, and a chip-level netlist of the abstract and timing models timed against flat timing port by port, which agree within 0.0013 ns. `doc/integration.rst` gives run 18's figures.
 
 Open:
 - the five equivalent mutants stay listed in `signoff/pending` with their reasons from the RTL;
-- release 1.2: run 17 (1be171c) signs both revisions off, from `make signoff` and from the release runs, with the room target met and the clock slew and the ECO's setup at `accept_q` mended (route repair in rounds, 463302e; the ECO repair's path straightening, 1be171c: `accept_q` +0.214 ns, run 16 -0.232 ns). The hand-off check fails on the ECO revision by 0.0001 ns at `out_data[14]`: its allowance of 0.06 ns (`doc/plan.rst`, Hand-off views) does not hold as derived, since the models' `clk` insertion carries a term of about 0.033 ns. A probe after the run traced that term to the driving cell that the models carry inside them (the chip's driver's slew is applied a second time); the models and the allowance are still to be mended on that ground and the full run repeated, so no release is made. `doc/integration.rst` still gives run 14's view figures, with the changes of the 1.2 views described;
-- room for the late change is met on the final databases of runs 16 and 17 (the bank's registers at most 47.5% local density, against about 60%; the acceptance registers 15.9%; a free slot on every leaf), so `room-bank` has left `signoff/pending`. The step that makes it (d3bf51a) moves the cells within 10 um of those registers out along their rows after global placement; run 15's first form, which placed them again, scattered 128 of 145 cells and failed both sign-offs (`runs/15_room_full_run.rst`). Run 16's base sign-off missed only the clock slew at one register pin (164 ps against 150 ps, `runs/16_room_moved_out.rst`), which the route repair's clock repeater caused; run 17 reads 134 ps at worst;
-- the main line's flow differs from release 1.1's in the room step, the timing ECO stage (two rounds, setup sizing; d88463a), the hand-off views (0c7b02d), the route repair's rounds (463302e) and the ECO repair's path straightening (1be171c); setup at slow has fallen from +0.153 ns (run 14) to +0.033 ns (run 17) on a traceback path through the room step's area, which is not yet explained;
+- setup at slow has fallen from +0.153 ns (release 1.1) to +0.033 ns (release 1.2) on a traceback path of `u_lvu1`; run 18's record traces it to the global route stage's repair, which upsized a select-line buffer in run 14 and not in run 18, and to heavier routed nets on the path, while the placement of the path is unchanged. Why the route is heavier there was not examined. The `clk` skew on the project's check rose from 0.742 to 0.796 ns with twice as many route-repair clock repeaters, not traced further;
+- the hand-off models' output tables are moved back by the constraints' port load because `write_timing_model` counts it twice; the moved tables below the first table point are extrapolated, so a chip load well under the budget load reads a slew that is slightly low. The Metal5 wiring over the keep-out was not counted for run 18;
+- weaknesses found by reasoning and not tested: the ECO repair's straightening and cell-repair steps lock and legalize with two copies of one block of code, and its path walk would hand the top instance to the database lookup if an ECO endpoint's worst path started at a port (none did); the ECO placement still starts a new gate beside the drivers of the base nets it reads, and only failing paths are straightened afterwards; the route repair scans every net for each clock repeater;
 - the size is more than twice the planned 31,000 cells (`runs/01_first_placement.rst` gives the reason for keeping two units).
 
 ## Using it
