@@ -30,6 +30,11 @@ The release commit differs from the built commit only in the README, ``doc/`` an
      - af11189, run 14
      - SIGNOFF PASS, ``make signoff`` and release run
      - SIGNOFF PASS, ``make signoff`` and release run
+   * - 1.2
+     - fc844f5
+     - 9087126, run 18
+     - SIGNOFF PASS, ``make signoff`` and release run
+     - SIGNOFF PASS, ``make signoff`` and release run
 
 Flow runs
 ---------

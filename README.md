@@ -6,13 +6,13 @@ It is one flat level, `chdec`, on IHP SG13G2 at 133 MHz, with nine SRAMs, and is
 
 <img src="runs/img/run18_final.png" alt="Routed layout, run 18" width="360">
 
-**Status: release 1.2 is the last release (run 18, built commit 9087126: SIGNOFF PASS for `chdec` and `chdec_eco` from `make signoff` and from their release runs, with the project's own checks and the hand-off check passing on both).**
+**Status: release 1.2, commit fc844f5, is the last release (run 18, built commit 9087126: SIGNOFF PASS for `chdec` and `chdec_eco` from `make signoff` and from their release runs, with the project's own checks and the hand-off check passing on both).**
 
 | Release | Commit | Built commit, run | Base `chdec` | ECO `chdec_eco` |
 |---|---|---|---|---|
 | 1.0 | cf482d6 | 86d7da4, run 12 | SIGNOFF PASS (`make signoff` and release run) | SIGNOFF PASS (both) |
 | 1.1 | a3e89ca | af11189, run 14 | SIGNOFF PASS (both) | SIGNOFF PASS (both) |
-| 1.2 | the commit that adds run 18's record | 9087126, run 18 | SIGNOFF PASS (both) | SIGNOFF PASS (both) |
+| 1.2 | fc844f5 | 9087126, run 18 | SIGNOFF PASS (both) | SIGNOFF PASS (both) |
 
 The repository carries no tags: a release is named by its commit, here and in `runs/index.rst`. Run 18 (`runs/18_release_1_2.rst`) is one `make signoff` in a fresh clone of 9087126 with an empty build folder, with `signoff run --release` for each revision on the same final databases, started as each revision's own sign-off began. Release 1.2's commit differs from 9087126 only in this README, `doc/` and `runs/`, none of which is an input of the flow. The figures in the table below are run 18's, and `runs/signoff.csv` holds that run's figures of both revisions. Against release 1.1 the flow moves the cells round the late change's registers out along their rows (d3bf51a), runs the timing ECO stage in two rounds (d88463a), writes and reads back the hand-off views (0c7b02d, 9087126), places the route repair's clock repeaters in rounds (463302e) and straightens the ECO's late paths (1be171c). The RTL has not changed since commit 7f705c5.
 
