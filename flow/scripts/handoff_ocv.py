@@ -31,19 +31,19 @@ with open(model_path) as channel:
     lines = channel.read().split("\n")
 
 
-def shifted(line, amount):
-    match = re.fullmatch(r'(\s*values\(")([^"]+)("\);)', line)
-    if not match:
-        sys.exit(f"handoff_ocv: {model_path}: unread table line: {line.strip()}")
-    values = [float(value) + amount for value in match.group(2).split(",")]
-    return match.group(1) + ",".join(f"{value:.5f}" for value in values) + match.group(3)
-
-
 def numbers(line, key):
     match = re.fullmatch(r'\s*' + key + r'\("([^"]+)"\);', line)
     if not match:
         sys.exit(f"handoff_ocv: {model_path}: unread {key} line: {line.strip()}")
     return [float(value) for value in match.group(1).split(",")]
+
+
+def written(line, values):
+    return re.sub(r'"[^"]+"', '"' + ",".join(f"{value:.5f}" for value in values) + '"', line)
+
+
+def shifted(line, amount):
+    return written(line, [value + amount for value in numbers(line, "values")])
 
 
 # The table's value at each load is read at that load less the constraints' load, by linear
@@ -90,8 +90,7 @@ def widened(group, port):
             if "values(" in line and port in loads:
                 if index is None:
                     sys.exit(f"handoff_ocv: {model_path}: {table} of {port} has no load axis")
-                moved = unloaded(index, numbers(line, "values"), loads[port])
-                line = re.sub(r'"[^"]+"', '"' + ",".join(f"{value:.5f}" for value in moved) + '"', line)
+                line = written(line, unloaded(index, numbers(line, "values"), loads[port]))
             if "values(" in line and table in ("cell_rise", "cell_fall"):
                 line = shifted(line, amount)
             changed.append(line)

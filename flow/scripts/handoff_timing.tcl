@@ -128,9 +128,9 @@ foreach port [get_ports *] {
   puts $channel [format "port %s %.5f %.5f" $name $setup $hold]
 }
 
-# write_timing_model starts each clock-to-output table from the port's arrival under the
-# constraints' load and then adds the table's load on top of it, so at the budget load the arcs
-# came out late by the table's slope times that load (0.027 ns at 20 fF at slow in run 17).
+# write_timing_model's clock-to-output tables give at each load the block's arrival at that
+# load plus the constraints' load, so at the budget load the arcs came out late by the table's
+# slope times that load (0.027 ns at 20 fF at slow in run 17).
 # handoff_ocv.py moves the tables back along their load axis by the load given here.
 set loads [regexp -all -inline -line {^set_load -pin_load ([0-9.]+) \[get_ports \{([^\}]+)\}\]$} $constraints]
 if {![llength $loads]} {
