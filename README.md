@@ -14,7 +14,7 @@ It is one flat level, `chdec`, on IHP SG13G2 at 133 MHz, with nine SRAMs, and is
 | 1.1 | a3e89ca | af11189, run 14 | SIGNOFF PASS (both) | SIGNOFF PASS (both) |
 | 1.2 | fc844f5 | 9087126, run 18 | SIGNOFF PASS (both) | SIGNOFF PASS (both) |
 
-The repository carries no tags: a release is named by its commit, here and in `runs/index.rst`. Run 18 (`runs/18_release_1_2.rst`) is one `make signoff` in a fresh clone of 9087126 with an empty build folder, with `signoff run --release` for each revision on the same final databases, started as each revision's own sign-off began. Release 1.2's commit differs from 9087126 only in this README, `doc/` and `runs/`, none of which is an input of the flow. The figures in the table below are run 18's, and `runs/signoff.csv` holds that run's figures of both revisions. Against release 1.1 the flow moves the cells round the late change's registers out along their rows (d3bf51a), runs the timing ECO stage in two rounds (d88463a), writes and reads back the hand-off views (0c7b02d, 9087126), places the route repair's clock repeaters in rounds (463302e) and straightens the ECO's late paths (1be171c). The RTL has not changed since commit 7f705c5.
+The repository carries no tags: a release is named by its commit, here and in `runs/index.rst`. Run 18 (`runs/18_release_1_2.rst`) is one `make signoff` in a fresh clone of 9087126 with an empty build folder, with `signoff run --release` for each revision on the same final databases, started as each revision's own sign-off began. Release 1.2's commit differs from 9087126 only in this README, `doc/` and `runs/`, none of which is an input of the flow. The figures in the table below are run 18's, and `runs/signoff.csv` holds that run's figures of both revisions. Against release 1.1 the flow moves the cells round the late change's registers out along their rows (d3bf51a), runs the timing ECO stage in two rounds (d88463a), writes and reads back the hand-off views (0c7b02d, 9087126), places the route repair's clock repeaters in rounds (463302e) and straightens the ECO's late paths (1be171c). The RTL has not changed since commit 7f705c5. After the release, d6520d3 rewrote two hand-off scripts in form only: on a copy of run 18's base database they write the same timing models, byte for byte.
 
 ## Targets and results
 
