@@ -176,9 +176,10 @@ $(HANDOFF_VIEWS) &: $(B)/stamps/handoff.sha
 # HAND-OFF CHECK
 # The views are read back as chip integration reads them. The abstract is checked from its
 # file, and each mode's hand-off constraints must resolve on the block's netlist without a
-# warning. For each corner, a session times the block flat with its own constraints and
-# another times a chip-level netlist built from the abstract, the timing model and the
-# budgets, and the two must agree port by port. Every step runs even after one fails.
+# warning and hold exactly the exceptions of the signed-off constraints. For each corner, a
+# session times the block flat with its own constraints and another times a chip-level netlist
+# built from the abstract, the timing model and the budgets, and the two must agree port by
+# port. Every step runs even after one fails.
 HANDOFF_CHECK_CORNERS := slow fast
 
 handoff_check: $(HANDOFF_VIEWS)
@@ -188,6 +189,8 @@ handoff_check: $(HANDOFF_VIEWS)
 	for mode in func shift; do \
 	  SIGNOFF_MODE=$$mode $(OPENROAD) $(FLOW_SCRIPTS)/handoff_sdc.tcl > $(B)/logs/handoff_sdc_$$mode.log 2>&1 \
 	    || { tail -20 $(B)/logs/handoff_sdc_$$mode.log; status=1; }; \
+	  SIGNOFF_MODE=$$mode $(OPENROAD) $(FLOW_SCRIPTS)/handoff_exceptions.tcl > $(B)/logs/handoff_exceptions_$$mode.log 2>&1 \
+	    || { tail -20 $(B)/logs/handoff_exceptions_$$mode.log; status=1; }; \
 	done; \
 	for corner in $(HANDOFF_CHECK_CORNERS); do \
 	  SIGNOFF_MODE=func HANDOFF_CORNER=$$corner $(OPENROAD) $(FLOW_SCRIPTS)/handoff_flat.tcl > $(B)/logs/handoff_flat_$$corner.log 2>&1 \
@@ -196,7 +199,7 @@ handoff_check: $(HANDOFF_VIEWS)
 	    || { tail -40 $(B)/logs/handoff_chip_$$corner.log; status=1; }; \
 	done; \
 	tail -qn 3 $(B)/logs/handoff_abstract.log; \
-	grep -h "^handoff_" $(B)/logs/handoff_sdc_*.log $(B)/logs/handoff_chip_*.log; \
+	grep -h "^handoff_" $(B)/logs/handoff_sdc_*.log $(B)/logs/handoff_exceptions_*.log $(B)/logs/handoff_chip_*.log; \
 	exit $$status
 
 # SIGN-OFF

@@ -4,10 +4,11 @@ source $::env(FLOW_SCRIPTS)/open.tcl
 read_db $build/final.odb
 
 # The constraints are read after the final stage's parasitics, so that the port budgets refer
-# to the register nearest the routed mean clock arrival.
+# to the register nearest the routed mean clock arrival. The flow's false path from the test
+# controls is left out, since write_sdc writes every exception of the session.
 read_spef -corner slow $build/slow.spef
 read_spef -corner fast $build/fast.spef
-read_constraints
+read_constraints 0
 
 set handoff $build/handoff
 file mkdir $handoff

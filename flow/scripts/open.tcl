@@ -22,7 +22,8 @@ if {[info exists ::two_corners] && $::two_corners} {
 }
 
 # Reads the constraints and stops on any name that matches nothing, which OpenSTA only warns about.
-proc read_constraints {} {
+# The hand-off session passes 0, so that the views carry the signed-off constraints alone.
+proc read_constraints {{flow_exceptions 1}} {
   sta::redirect_string_begin
   set failed [catch {source $::env(FLOW_SDC)} message]
   set warnings [sta::redirect_string_end]
@@ -35,7 +36,7 @@ proc read_constraints {} {
   }
   # Scan enable and test mode are constants in every signed-off mode, so from the clock tree
   # on the flow does not time them as data. Their slew, capacitance and fanout are still repaired.
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  if {$flow_exceptions && [info exists ::clock_tree_built] && $::clock_tree_built} {
     set_false_path -from [get_ports {scan_en test_mode}]
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
