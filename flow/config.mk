@@ -172,8 +172,8 @@ ROUTE_REPAIR_SETTINGS := $(ROUTE_SETTINGS) RC_SLOW_FACTOR RC_FAST_FACTOR ROUTE_R
 # failing pin. The flow's extraction read hold 9 ps better than sign-off in run 09, so the
 # stage keeps 50 ps. A delay cell costs up to 0.7 ns at the slow corner, so an endpoint
 # needs 1 ns of setup slack to take one, and the short delay cell, up to 0.4 ns, needs
-# 0.5 ns. The SRAMs' input slew limit is 0.595 ns at the slow corner, and the stage keeps
-# the route repair's 15% below it.
+# 0.5 ns. The SRAMs' input slew limit is 0.595 ns at the slow corner, and their outputs'
+# capacitance limit is 64 fF. The stage keeps the route repair's 15% below both.
 export TIMING_ECO_THREADS := 6
 # The route repair left one endpoint 2 ps short of setup and the router shortened one SRAM
 # data net enough to lose 0.086 ns of hold behind this stage in run 15. The stage therefore
@@ -184,6 +184,7 @@ export TIMING_ECO_SETUP_MARGIN := 0.03
 export TIMING_ECO_HOLD_MARGIN := 0.05
 export TIMING_ECO_SETUP_ROOM := 1.0
 export TIMING_ECO_MACRO_SLEW := 0.50
+export TIMING_ECO_MACRO_LOAD := 54
 export TIMING_ECO_HOLD_CELL := sg13g2_dlygate4sd3_1
 export TIMING_ECO_SHORT_ROOM := 0.5
 export TIMING_ECO_SHORT_CELL := sg13g2_dlygate4sd1_1
@@ -191,7 +192,7 @@ export TIMING_ECO_BUFFER := sg13g2_buf_4
 export TIMING_ECO_MAX_CELLS := 200
 TIMING_ECO_SETTINGS := ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RC_SLOW_FACTOR RC_FAST_FACTOR \
   ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS TIMING_ECO_THREADS TIMING_ECO_ROUNDS TIMING_ECO_SETUP_MARGIN TIMING_ECO_HOLD_MARGIN TIMING_ECO_SETUP_ROOM \
-  TIMING_ECO_MACRO_SLEW TIMING_ECO_HOLD_CELL TIMING_ECO_SHORT_ROOM TIMING_ECO_SHORT_CELL TIMING_ECO_BUFFER \
+  TIMING_ECO_MACRO_SLEW TIMING_ECO_MACRO_LOAD TIMING_ECO_HOLD_CELL TIMING_ECO_SHORT_ROOM TIMING_ECO_SHORT_CELL TIMING_ECO_BUFFER \
   TIMING_ECO_MAX_CELLS
 
 # HAND-OFF VIEWS

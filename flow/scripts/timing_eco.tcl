@@ -91,6 +91,32 @@ proc macro_slews {bound} {
   return $pins
 }
 
+# The SRAMs' read data have a capacitance limit of their own (64 fF), which a long wire to
+# the register that takes the data can pass. Loads are in fF at the slow corner.
+proc pin_load {name} {
+  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+  return [expr {[[get_nets [$net getName]] capacitance [sta::find_scene slow] max] * 1e15}]
+}
+
+proc macro_loads {bound} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+        continue
+      }
+      set load [pin_load [$term getName]]
+      if {$load > $bound} {
+        lappend pins [list [$term getName] $load]
+      }
+    }
+  }
+  return $pins
+}
+
 set lines {}
 lappend lines "Round $round, extracted route of $source.odb, flow mode"
 lappend lines "Setup at slow below [format %.3f $::env(TIMING_ECO_SETUP_MARGIN)] ns, before:"
@@ -108,7 +134,12 @@ set slew_before [macro_slews $::env(TIMING_ECO_MACRO_SLEW)]
 foreach pin $slew_before {
   lappend lines [format "  %-60s %7.4f" {*}$pin]
 }
-set count [expr {[llength $setup_before] + [llength $hold_before] + [llength $slew_before]}]
+lappend lines "SRAM output load at slow above $::env(TIMING_ECO_MACRO_LOAD) fF, before:"
+set load_before [macro_loads $::env(TIMING_ECO_MACRO_LOAD)]
+foreach pin $load_before {
+  lappend lines [format "  %-60s %7.2f" {*}$pin]
+}
+set count [expr {[llength $setup_before] + [llength $hold_before] + [llength $slew_before] + [llength $load_before]}]
 if {$count > $::env(TIMING_ECO_MAX_CELLS)} {
   error "timing_eco: $count pins to mend, more than $::env(TIMING_ECO_MAX_CELLS); the route repair has failed"
 }
@@ -144,6 +175,25 @@ foreach pin $slew_before {
     -buffer_name timing_eco_${round}_buffer_$index -net_name timing_eco_${round}_net_$index
   lappend lines "  buffer timing_eco_${round}_buffer_$index at $name"
   incr index
+}
+
+# LOAD
+# A buffer beside the SRAM pin takes the loads of its read data net, so that the SRAM drives
+# the buffer alone.
+set loads 0
+foreach pin $load_before {
+  set name [lindex $pin 0]
+  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend sinks [get_pins [$term getName]]
+    }
+  }
+  insert_buffer -buffer_cell $::env(TIMING_ECO_BUFFER) -load_pins $sinks -location [pin_location $name] \
+    -buffer_name timing_eco_${round}_load_$loads -net_name timing_eco_${round}_load_net_$loads
+  lappend lines "  buffer timing_eco_${round}_load_$loads at $name, [llength $sinks] loads"
+  incr loads
 }
 
 # HOLD
@@ -211,13 +261,17 @@ foreach pin $slew_before {
   set name [lindex $pin 0]
   lappend lines [format "  %-60s slew %7.4f" $name [get_property [get_pins $name] slew_max]]
 }
+foreach pin $load_before {
+  set name [lindex $pin 0]
+  lappend lines [format "  %-60s load %7.2f" $name [pin_load $name]]
+}
 
 # INCREMENTAL ROUTE
 set changed [changed_nets $block $records]
 set released [release_nets $block $changed]
 global_route -end_incremental
 set unguided [unguided_nets $block]
-lappend lines "timing_eco: round $round, [llength $resized] cells resized, $index buffers, $delays delay cells, [llength $changed] nets changed, $released wires taken out"
+lappend lines "timing_eco: round $round, [llength $resized] cells resized, $index slew buffers, $loads load buffers, $delays delay cells, [llength $changed] nets changed, $released wires taken out"
 puts [lindex $lines end]
 if {$unguided} {
   error "timing_eco: $unguided nets have no global route"
