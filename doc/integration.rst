@@ -288,7 +288,7 @@ Clocks
 The arrivals are the base revision's. The ECO revision's from the run 18 sign-off are 3.154 / 2.024 / 1.393 ns for ``clk`` and 0.329 / 0.208 / 0.139 ns for ``reg_clk``.
 Its models of run 18 give the same insertion as the base's to within 0.007 ns. The project's clock check (``tools/check_clocks``) of run 18 gives a mean ``clk`` latency at the slow corner of 3.274 ns in the base revision and 3.275 ns in the ECO revision, over the registers other than the survivor word registers. For ``reg_clk`` it gives 0.343 ns in the base revision and 0.346 ns in the ECO revision.
 
-- The two clocks are asynchronous. The register port's handshake needs a ``reg_clk`` period of at least 1.5 ``clk`` periods ("Chlef-CHDEC interface", section Register port).
+- The two clocks are asynchronous. The register port's handshake needs a ``reg_clk`` period between 1.5 and 31 ``clk`` periods, which is 233 ns at 133 MHz ("Chlef-CHDEC interface", section Access time).
 - Every register, clock gate and SRAM of the block is on one of the two trees, which start at the pins. The base revision's sign-off in run 18 gives 1.160 ns of skew on ``clk`` across its registers. Without the 512 survivor word registers, which are clocked late by design, the project's clock check gives 0.796 ns at the slow corner in run 18.
 - The constraints assume a ``sg13g2_buf_8`` driving each clock pin. The models leave that driver out, and their arcs count from the edge at the clock pin, with the tree inside them.
 - The chip's tree must take ``clk`` and ``reg_clk`` as sinks with the insertion above, so that the chip's registers on either side of a port are clocked together with the block's registers.
@@ -420,7 +420,7 @@ From power-up:
 
 1. Hold ``rst_n`` and ``reg_rst_n`` low while the supply and both clocks come up, with ``scan_en`` and ``test_mode`` at 0.
 2. Release both, in either order.
-3. ``in_ready`` rises two ``clk`` cycles after the core reset ends, and input beats are taken from then on.
+3. ``in_ready`` rises at the third ``clk`` edge after ``rst_n`` rises, and input beats are taken from then on.
 4. A register request is acknowledged once 64 ``clk`` cycles have passed since the core reset ended. A request raised earlier is held and then carried out once.
 
 Either reset can also be used alone. ``rst_n`` alone returns the core, the configuration and the counters to their reset values. ``reg_rst_n`` alone drops the register transfer in progress while decoding goes on.

@@ -238,7 +238,8 @@ Framing
 - A frame is complete when its last soft beat has been accepted. Only then is it queued for decoding.
 - If a descriptor beat arrives before the open frame is complete, the open frame is dropped and the framing-error counter rises by one.
 - Soft beats outside a frame are accepted and dropped without a count.
-- ``in_ready`` is low while the input buffer has no room for a beat, while the frame queue is full, during a core reset and for two cycles after it, and high otherwise. It is a register, so a full buffer also holds back a descriptor beat.
+- ``in_ready`` is low while the input buffer has no room for a beat, while the frame queue is full, and during a core reset, and high otherwise. After a core reset it rises at the third ``clk`` edge after ``rst_n`` rises. It is a register, so a full buffer also holds back a descriptor beat.
+- Buffer space is freed in arrival order. A frame's words come back once its unit has read them all (at once for a frame of a mode that the rate lacks) and the words of every older frame have come back, so a frame that has left can hold its words behind an older one that is still being read.
 
 Output stream
 -------------
@@ -246,7 +247,7 @@ Output stream
 Each decoded frame leaves as one burst: a status beat with ``out_first`` set, then its data beats with ``out_first`` clear.
 Once a burst has started, ``out_valid`` stays high until its last beat has moved, so bursts never interleave.
 Bursts leave in the order in which the units finish.
-When both units finish in the same cycle, unit 0 sends first.
+Units that finish in the same cycle send in unit order, lowest first.
 
 Status beat
 ~~~~~~~~~~~
@@ -391,6 +392,7 @@ With Tc the ``clk`` period and Tr the ``reg_clk`` period, the times between ``re
 The port takes a request at the first edge that samples ``reg_req`` high while ``reg_ack`` is low.
 After a register-port reset this is the third edge after ``reg_rst_n`` rises at the earliest.
 The core has then dropped the acknowledge of a transfer that the reset cut, provided that the ``reg_clk`` period is at least 1.5 ``clk`` periods.
+The ``reg_clk`` period must lie between 1.5 and 31 ``clk`` periods (233 ns at 133 MHz). With a longer period, a request acknowledged across a core reset can be carried out a second time after the reset.
 A master sees each change of ``reg_ack`` at the edge after the one that makes it.
 
 The limits take every flip-flop as sampling at its clock edge, as the RTL does.
@@ -440,8 +442,8 @@ Counters are 16 bits wide, count up and wrap.
    * - 0x00
      - CONTROL
      - RW
-     - [1:0] UNIT_ENABLE
-     - 0x3
+     - [LVU_COUNT-1:0] UNIT_ENABLE
+     - all ones
      - one bit per list-Viterbi unit, 1 lets the dispatcher hand it frames
    * -
      -
@@ -476,7 +478,7 @@ Counters are 16 bits wide, count up and wrap.
    * - 0x03
      - STATUS
      - R
-     - [1:0] UNIT_BUSY
+     - [LVU_COUNT-1:0] UNIT_BUSY
      - 0
      - one bit per unit, 1 from dispatch until its burst has left
    * -
@@ -557,8 +559,8 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - Both units finish in the same cycle
-     - Unit 0's burst leaves first, then unit 1's.
+   * - Units finish in the same cycle
+     - Their bursts leave in unit order, lowest first.
    * - Several frames queued and several units free
      - The oldest frame goes to the lowest-numbered free unit whose UNIT_ENABLE bit is set. One frame is dispatched per cycle.
    * - Both units read the input buffer

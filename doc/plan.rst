@@ -68,9 +68,10 @@ The first synthesis (``runs/01_first_placement.rst``) gave 70,300 cells with two
 The array is most of the difference: four candidate adders and two 13-bit three-operand differences per butterfly come to about 600 cells a butterfly.
 The planned size is corrected to 70,300 cells.
 
-The unit count is the parameter ``LVU_COUNT`` (1 to 3).
+The unit count is the parameter ``LVU_COUNT`` (1 to 3), and only 2 meets both the latency and the throughput targets.
 One unit would lie nearest 31,000 cells (about 41,000), but it carries only 12 carriers and would need about 111,000 cycles for the 48 frames of a timeslot, against 76,700.
-``LVU_COUNT`` is therefore 2, the count nearest 31,000 among those that meet the throughput target.
+With three units a frame can wait for two other units' bursts on the output, so its status beat can come up to 514 + 18 = 532 cycles after its first read, against 525.
+``LVU_COUNT`` is therefore 2, the count nearest 31,000 among those that meet both targets.
 
 Codes
 -----
@@ -320,6 +321,7 @@ Cycle budget
 
 One trellis step per cycle in the array and in traceback fixes the latency.
 A frame whose last beat is accepted in cycle c, with a unit free and enabled, is dispatched in cycle c+1, and that unit issues its first buffer read in cycle c+2.
+A frame that waits for a busy unit is dispatched in the third cycle after the one in which the last beat of that unit's burst moves, and issues its first read one cycle later.
 The latency of a frame counts from that first read to the cycle in which its status beat moves.
 
 .. list-table::
