@@ -62,7 +62,7 @@ The views are written again whenever the content of the database, the layout, th
      - functional mode, each written in a session that holds only that corner's Liberty and parasitics, with each port's share of the block's on-chip variation added to its arcs, counted from the edge at the clock pin
    * - Constraints
      - ``chdec_func.sdc``, ``chdec_shift.sdc``
-     - the constraints of each mode as the timer resolved them on the routed block
+     - the signed-off constraints of each mode as the timer resolved them on the routed block, with the same exceptions and case analysis and nothing else
 
 .. list-table::
    :header-rows: 1

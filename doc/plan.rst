@@ -604,13 +604,16 @@ The repairs therefore keep this much setup in hand:
    * - Timing ECO, SRAM input slew at the slow corner
      - 0.50 ns
      - 15% inside the SRAMs' own limit of 0.595 ns
+   * - Timing ECO, SRAM output load at the slow corner
+     - 54 fF
+     - 15% inside the 64 fF that the platform's Liberty allows an SRAM output
 
 - Every flow session also holds data nets to 1.0 ns of slew, against the 2.5 ns that Liberty allows at the slow corner, so no small gate is left on a long net.
 - The route repair holds slew and capacitance 15% inside their limits, once before its timing repairs and once after them, since the delay cells and buffers that those add drive SRAM inputs whose own slew limit is 0.595 ns.
 - Detailed routing starts only with no overflow and setup met at global route.
 - A route repair is judged by timing on the changed nets' estimated wires, and in the end by the sign-off's figure.
 - Placement estimates read the SRAM data nets about 0.17 ns better in hold and up to 0.2 ns lower in slew than their extracted routes (run 11, before the route repair). A net that the route repair touches is timed on its estimate, so its margins do not hold there, and in runs 09 and 10 two SRAM inputs passed the repair and failed sign-off.
-- The last stage (``timing_eco``) therefore reads a fresh extraction of the repaired route and puts one cell at each pin still short: a buffer where an SRAM input's slew is over 0.50 ns, and a delay cell where hold is under 0.05 ns. The delay cell is ``sg13g2_dlygate4sd3_1`` where setup leaves 1 ns for it, and the shorter ``sg13g2_dlygate4sd1_1`` (at most 0.4 ns at slow, about 0.1 ns at fast) where setup leaves 0.5 ns. Run 13 failed hold by 0.0006 ns at an input register that the stage had skipped with 0.62 ns of setup slack, before the shorter cell was added. Only the new cells are placed, and only their nets are routed again.
+- The last stage (``timing_eco``) therefore reads a fresh extraction of the repaired route and puts one cell at each pin still short: a buffer where an SRAM input's slew is over 0.50 ns, a buffer in front of the loads where an SRAM output drives more than 54 fF, and a delay cell where hold is under 0.05 ns. The delay cell is ``sg13g2_dlygate4sd3_1`` where setup leaves 1 ns for it, and the shorter ``sg13g2_dlygate4sd1_1`` (at most 0.4 ns at slow, about 0.1 ns at fast) where setup leaves 0.5 ns. Run 13 failed hold by 0.0006 ns at an input register that the stage had skipped with 0.62 ns of setup slack, before the shorter cell was added. Only the new cells are placed, and only their nets are routed again.
 
 Power
 -----
@@ -756,8 +759,12 @@ The RTL patch adds the register to the configuration bank of ``u_regs`` and the 
 The ECO's repair stage (``flow/scripts/eco_repair.tcl``) may change only the new cells and the nets that the patch changed.
 A new gate starts beside the drivers of the base nets that it reads, so that base nets, whose drivers the ECO may not resize, stay short.
 Where a cone's side inputs come from far away, this sends a late signal out and back: in run 16 the path from ``u_lvu0.u_traceback.last``, beside ``accept_q``, went about 600 um through three new gates placed at their side inputs, the repair left -0.159 ns on placement estimates, and the sign-off read -0.232 ns.
-The stage therefore straightens the worst path of each ECO endpoint still under the ECO's setup margin of 0.15 ns: the new cells on it move onto the line between the path's fixed cells, they are legalized with the base locked, and the repair runs again, in up to three rounds.
+The stage therefore straightens the worst path of each ECO endpoint still under the ECO's setup margin (0.15 ns in run 16, 0.35 ns since run 20): the new cells on it move onto the line between the path's fixed cells, they are legalized with the base locked, and the repair runs again, in up to three rounds.
 On run 16's base database this took ``accept_q`` of ``u_lvu0`` from -0.159 to +0.219 ns on placement estimates in one round.
+
+The detailed router of the ECO's incremental route can also move base wires that the ECO did not release.
+In run 21 it lengthened the net into ``u_lvu1.u_survivor.u_bank2.u_macro/A_DIN[0]`` from 53.6 to 73.1 fF on the flow's extraction, and the pin's slew went over the SRAM's limit, as in run 20.
+A stage after the route (``flow/scripts/eco_pins.tcl``) therefore reads the SRAM pins again on a fresh extraction, with the timing ECO's bounds, and puts a buffer beside each pin over them. Only those nets are routed again.
 
 Hand-off views
 --------------
@@ -766,6 +773,7 @@ Chip integration places the block from its abstract and times it from its timing
 
 - The abstract obstructs Metal1 to Metal5 over the whole outline except the keep-out on Metal1 to Metal4 and 0.60 um round each pin, the kit's spacing for wide metal. ``write_abstract_lef`` obstructs only the extent of each layer's shapes and covers the pins too, so the hand-off step writes these obstructions itself. ``tools/check_abstract`` judges the file: pins on their edge and layer, every other point obstructed, the keep-out open, nothing on TopMetal2.
 - Each mode's constraints must resolve on the block's netlist and slow parasitics without a warning. They name their reference registers after the parasitics are read, as the timing ECO and final stages do.
+- Each mode's constraints must hold exactly the exceptions and case analysis of the signed-off constraints. From the clock tree on, the flow's own sessions add a false path from ``scan_en`` and ``test_mode``, which case analysis holds in both signed-off modes. The hand-off session reads the constraints without it, because ``write_sdc`` writes every exception of the session, and a chip team that derived a capture mode from the files would lose every check on the scan-enable and test-mode nets.
 - For each corner one session times the block flat with its own constraints, and another times a chip-level netlist: the abstract and the timing model, a register on each side of every signal port, the inputs driven through a ``sg13g2_buf_4``, the port budgets as the paths outside, and the chip's port registers clocked at the reference register's arrival (late at slow for setup, early at fast for hold). Setup at slow and hold at fast must agree port by port.
 
 The timing models need three corrections, which the hand-off step makes:

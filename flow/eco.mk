@@ -10,7 +10,7 @@ export ECO_BASE ECO_BUILD
 ECO_SRC := $(E)/source
 include eco/eco.mk
 
-.PHONY: eco eco_handoff eco_synth eco_cones eco_patch eco_place eco_repair eco_route eco_final eco_gds eco_room eco_signoff
+.PHONY: eco eco_handoff eco_synth eco_cones eco_patch eco_place eco_repair eco_route eco_pins eco_final eco_gds eco_room eco_signoff
 
 eco: $(E)/final.gds
 eco_synth: $(E)/synth.v
@@ -19,6 +19,7 @@ eco_patch: $(E)/1_eco_patch.odb
 eco_place: $(E)/2_eco_place.odb
 eco_repair: $(E)/3_eco_repair.odb
 eco_route: $(E)/4_eco_route.odb
+eco_pins: $(E)/5_eco_pins.odb
 eco_final: $(E)/final.odb
 eco_gds: $(E)/final.gds
 
@@ -85,13 +86,26 @@ $(E)/stamps/3_eco_repair.sha: $(E)/2_eco_place.odb FORCE
 $(E)/stamps/4_eco_route.sha: $(E)/3_eco_repair.odb FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS)/eco_route.tcl $(ECO_LOAD),$(ECO_SETTINGS))
 
-$(E)/stamps/eco_final.sha: $(E)/4_eco_route.odb FORCE
+ECO_PIN_SETTINGS := TIMING_ECO_MACRO_SLEW TIMING_ECO_MACRO_LOAD TIMING_ECO_BUFFER
+$(E)/stamps/5_eco_pins.sha: $(E)/4_eco_route.odb FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS)/eco_pins_extract.tcl $(FLOW_SCRIPTS)/eco_pins.tcl $(FLOW_SCRIPTS)/extract.tcl \
+	  $(ECO_LOAD),$(ECO_SETTINGS) $(ECO_PIN_SETTINGS))
+
+$(E)/stamps/eco_final.sha: $(E)/5_eco_pins.odb FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS)/eco_final.tcl $(FLOW_SCRIPTS)/extract.tcl $(ECO_LOAD),$(ECO_SETTINGS))
 
 $(E)/%.odb: $(E)/stamps/%.sha
 	@mkdir -p $(E)/logs $(E)/reports
 	$(OPENROAD) $(FLOW_SCRIPTS)/$(subst $(firstword $(subst _, ,$*))_,,$*).tcl > $(E)/logs/$*.log 2>&1 \
 	  || { tail -20 $(E)/logs/$*.log; exit 1; }
+
+# The SRAM pins are read on the ECO's extracted route in a session of their own, and mended
+# in the next.
+$(E)/5_eco_pins.odb: $(E)/stamps/5_eco_pins.sha
+	@mkdir -p $(E)/logs $(E)/reports
+	$(OPENROAD) $(FLOW_SCRIPTS)/eco_pins_extract.tcl > $(E)/logs/5_eco_pins_extract.log 2>&1 \
+	  || { tail -20 $(E)/logs/5_eco_pins_extract.log; exit 1; }
+	$(OPENROAD) $(FLOW_SCRIPTS)/eco_pins.tcl > $(E)/logs/5_eco_pins.log 2>&1 || { tail -20 $(E)/logs/5_eco_pins.log; exit 1; }
 
 $(E)/final.odb: $(E)/stamps/eco_final.sha
 	@mkdir -p $(E)/logs $(E)/reports

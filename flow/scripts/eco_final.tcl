@@ -4,7 +4,7 @@ source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(FLOW_SCRIPTS)/extract.tcl
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
 set eco $::env(ECO_BUILD)
-open_stage $eco/4_eco_route.odb
+open_stage $eco/5_eco_pins.odb
 
 set block [ord::get_db_block]
 
