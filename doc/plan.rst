@@ -712,6 +712,7 @@ Nothing is taken from the SRAMs, which are enabled only on access, or from a gat
      - 32.8
 
 The saving leaves a wide margin against the 13 mW that the budget needs, so the estimate does not rest on the tree's share, which depends on how the builder pads the remaining trees.
+Run 21 measured 48.89 mW in the base revision and 48.91 mW in the ECO revision, 32.1 mW below release 1.2 against the 32.8 mW expected. By ``tools/power_split`` the ``clk`` network fell from 36.55 to 18.23 mW, the flip-flops from 25.99 to 12.25 mW, and the other cells, the SRAMs among them, stayed at 18.4 mW.
 
 - The step gate of each array takes the unit's clock and both enables (array and step), so the array's branch holds one gate instead of two in series and the builder pads the other branches less.
 - A gate samples its enable on its own clock pin, which runs 0.4 to 1.0 ns ahead of its registers at slow (run 19's tree). Every new enable is formed from registers of the same clock, and none from a port in the same cycle.

@@ -35,6 +35,11 @@ The release commit differs from the built commit only in the README, ``doc/`` an
      - 9087126, run 18
      - SIGNOFF PASS, ``make signoff`` and release run
      - SIGNOFF PASS, ``make signoff`` and release run
+   * - 1.3
+     - this commit
+     - ccfc20f, run 21 (the base's stages read the same inputs at 3b7ce7f, where the run started)
+     - SIGNOFF PASS, ``make signoff`` and release run
+     - SIGNOFF PASS, ``make eco_signoff`` and release run
 
 Flow runs
 ---------
@@ -263,3 +268,13 @@ Flow runs
      - 90,056 placed / 49.9% (sign-off)
      - ``20_power_revision_fanout.rst``
 
+   * - 21
+     - 3b7ce7f, ECO from its pin stage on at ccfc20f (fresh clone, empty build folder, new machine; power revision)
+     - GDS, hand-off views and sign-off of both revisions; SIGNOFF PASS for the base from ``make signoff`` and its release run, and for the ECO from ``make eco_signoff`` and its release run after its first route failed one SRAM input slew (0.6247 ns against 0.5952); release 1.3; power 48.89 and 48.91 mW, IR drop 0.133%; own checks and the hand-off check, with the constraints' exceptions, pass on both
+     - +0.066
+     - 0
+     - +0.064 fast
+     - 0
+     - 0 router markers, 0 in the KLayout deck
+     - 90,067 placed / 49.9% (sign-off)
+     - ``21_power_revision_signed_off.rst``
