@@ -36,7 +36,7 @@ The release commit differs from the built commit only in the README, ``doc/`` an
      - SIGNOFF PASS, ``make signoff`` and release run
      - SIGNOFF PASS, ``make signoff`` and release run
    * - 1.3
-     - this commit
+     - f13c03c
      - ccfc20f, run 21 (the base's stages read the same inputs at 3b7ce7f, where the run started)
      - SIGNOFF PASS, ``make signoff`` and release run
      - SIGNOFF PASS, ``make eco_signoff`` and release run

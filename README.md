@@ -6,14 +6,14 @@ It is one flat level, `chdec`, on IHP SG13G2 at 133 MHz, with nine SRAMs, and is
 
 <img src="runs/img/run21_final.png" alt="Routed layout, run 21" width="360">
 
-**Status: release 1.3, the power revision, is signed off in run 21 (`runs/21_power_revision_signed_off.rst`): SIGNOFF PASS for `chdec` and `chdec_eco` from `make signoff` and from their release runs, with the project's own checks and the hand-off check passing on both. It draws 48.89 mW (base) and 48.91 mW (ECO) on the workload against the 68.8 mW budget. Release 1.3 is the commit named in the table below.**
+**Status: release 1.3, the power revision, is signed off in run 21 (`runs/21_power_revision_signed_off.rst`): SIGNOFF PASS for `chdec` and `chdec_eco` from `make signoff` and from their release runs, with the project's own checks and the hand-off check passing on both. It draws 48.89 mW (base) and 48.91 mW (ECO) on the workload against the 68.8 mW budget. Release 1.3 is commit f13c03c.**
 
 | Release | Commit | Built commit, run | Base `chdec` | ECO `chdec_eco` |
 |---|---|---|---|---|
 | 1.0 | cf482d6 | 86d7da4, run 12 | SIGNOFF PASS (`make signoff` and release run) | SIGNOFF PASS (both) |
 | 1.1 | a3e89ca | af11189, run 14 | SIGNOFF PASS (both) | SIGNOFF PASS (both) |
 | 1.2 | fc844f5 | 9087126, run 18 | SIGNOFF PASS (both) | SIGNOFF PASS (both) |
-| 1.3 | this commit | ccfc20f (base stages from 3b7ce7f, same inputs), run 21 | SIGNOFF PASS (both) | SIGNOFF PASS (both) |
+| 1.3 | f13c03c | ccfc20f (base stages from 3b7ce7f, same inputs), run 21 | SIGNOFF PASS (both) | SIGNOFF PASS (both) |
 
 The repository carries no tags: a release is named by its commit, here and in `runs/index.rst`. Run 21 is one `make signoff` in a fresh clone of 3b7ce7f with an empty build folder. Its base passed; its ECO failed one SRAM input slew that the ECO's route had moved, so the ECO flow gained a stage that reads the SRAM pins again after its route (ccfc20f), and the ECO was built and signed off again from that stage in the same clone. The base's stages read the same inputs at 3b7ce7f and ccfc20f (their content stamps did not change), so both revisions' figures below are those of ccfc20f. Release 1.3's commit differs from ccfc20f only in this README, `doc/` and `runs/`, none of which is an input of the flow. `runs/signoff.csv` holds run 21's figures of both revisions.
 
