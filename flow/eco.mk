@@ -42,7 +42,7 @@ export ECO_INSERTED_PORTS := scan_out*
 export ECO_ROOM_WINDOW := 20
 export ECO_ROOM_REGISTERS := ^u_lvu[0-9]+\.u_traceback\.accept_q
 export ECO_ROOM_BANK_GATE := u_regs.u_bank_gate.u_cell
-ECO_SETTINGS := ECO_FANOUT PORT_BUFFER ECO_SCAN_TWINS ECO_HOLD_CELL ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_STRAIGHTEN_ROUNDS ROUTE_REPAIR_SLEW_MARGIN ROUTE_REPAIR_SETUP_MARGIN ROUTE_LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN \
+ECO_SETTINGS := ECO_FANOUT PORT_BUFFER ECO_SCAN_TWINS ECO_HOLD_CELL ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_STRAIGHTEN_ROUNDS ROUTE_REPAIR_SLEW_MARGIN ROUTE_REPAIR_SETUP_MARGIN ROUTE_LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_REACH \
   FILL_CELLS RC_SLOW_FACTOR RC_FAST_FACTOR
 
 # SYNTHESIS
@@ -72,7 +72,7 @@ $(E)/objects/eco_patch.tcl: $(E)/stamps/eco_cones.sha
 	  > $(E)/logs/eco_cones.log 2>&1 || { tail -20 $(E)/logs/eco_cones.log; exit 1; }
 
 # DATABASE STAGES
-ECO_LOAD := $(LOAD_CORNERS) $(FLOW_SCRIPTS)/eco_common.tcl
+ECO_LOAD := $(LOAD_CORNERS) $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/diodes.tcl
 
 $(E)/stamps/1_eco_patch.sha: $(E)/objects/eco_patch.tcl FORCE
 	$(call stamp,$< $(ECO_BASE)/final.odb $(FLOW_SCRIPTS)/eco_patch.tcl $(ECO_LOAD),$(ECO_SETTINGS))
@@ -144,6 +144,7 @@ ECO_OWN_CHECKS := \
   check_scan:tools/check_scan@$(E)/final.odb \
   check_clocks:tools/check_clocks@$(E)/final.odb@$(E)/slow.spef@$(E)/fast.spef \
   scan_shift:tools/scan_shift@$(E)/final.v@$(E)/scan_shift \
+  antenna_gds:tools/check_antenna_gds@$(E)/final.gds@$(E)/antenna \
   handoff_check:$(MAKE)@--no-print-directory@handoff_check@FLOW_BUILD=$(E)
 
 eco_signoff: eco .WAIT eco_handoff

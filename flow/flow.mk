@@ -14,7 +14,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 OPENROAD := openroad -no_init -no_splash -exit
 
 .DELETE_ON_ERROR:
-.PHONY: handoff_check synth floorplan scan grid global_place detail_place place_report scan_chains clock_tree \
+.PHONY: antenna_gds handoff_check synth floorplan scan grid global_place detail_place place_report scan_chains clock_tree \
   global_route detail_route route_repair route timing_eco final congestion_map handoff handoff_views signoff base_signoff flow-settings FORCE
 
 synth: $(B)/synth.v
@@ -78,15 +78,15 @@ $(B)/stamps/8_clock_tree.sha: $(B)/7_scan_chains.odb FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/room.tcl $(LOAD_CORNERS),$(CLOCK_TREE_SETTINGS))
 
 $(B)/stamps/9_global_route.sha: $(B)/8_clock_tree.odb FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS)/global_route.tcl $(LOAD_CORNERS),$(ROUTE_SETTINGS))
+	$(call stamp,$< $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/diodes.tcl $(LOAD_CORNERS),$(ROUTE_SETTINGS))
 
 # The detailed route and its repair share one session, so they share one stamp.
 $(B)/stamps/10_detail_route.sha: $(B)/9_global_route.odb FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/route_repair.tcl $(FLOW_SCRIPTS)/extract.tcl \
+	$(call stamp,$< $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/route_repair.tcl $(FLOW_SCRIPTS)/diodes.tcl $(FLOW_SCRIPTS)/extract.tcl \
 	  $(LOAD_CORNERS),$(ROUTE_REPAIR_SETTINGS))
 
 $(B)/stamps/12_timing_eco.sha: $(B)/11_route_repair.odb FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS)/timing_eco_extract.tcl $(FLOW_SCRIPTS)/timing_eco.tcl $(FLOW_SCRIPTS)/eco_common.tcl \
+	$(call stamp,$< $(FLOW_SCRIPTS)/timing_eco_extract.tcl $(FLOW_SCRIPTS)/timing_eco.tcl $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/diodes.tcl \
 	  $(FLOW_SCRIPTS)/extract.tcl $(LOAD_CORNERS),$(TIMING_ECO_SETTINGS))
 
 # The route is extracted in one session and mended in the next. A later round reads the
@@ -102,7 +102,7 @@ $(B)/12_timing_eco.odb: $(B)/stamps/12_timing_eco.sha
 	done
 
 $(B)/stamps/final.sha: $(B)/12_timing_eco.odb FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/extract.tcl $(LOAD_CORNERS),FILL_CELLS RC_SLOW_FACTOR RC_FAST_FACTOR)
+	$(call stamp,$< $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/diodes.tcl $(LOAD_CORNERS),FILL_CELLS RC_SLOW_FACTOR RC_FAST_FACTOR ANTENNA_DIODE ANTENNA_REACH)
 
 $(B)/stamps/gds.sha: $(B)/final.odb FORCE
 	$(call stamp,$(B)/final.def $(FLOW_SCRIPTS)/gds.py $(KIT_LEFS) $(CELL_GDS) $(MACRO_GDS),)
@@ -214,6 +214,7 @@ OWN_CHECKS := \
   check_scan:tools/check_scan@$(B)/final.odb \
   check_clocks:tools/check_clocks@$(B)/final.odb@$(B)/slow.spef@$(B)/fast.spef \
   scan_shift:tools/scan_shift@$(B)/final.v@$(B)/scan_shift \
+  antenna_gds:tools/check_antenna_gds@$(B)/final.gds@$(B)/antenna \
   handoff_check:$(MAKE)@--no-print-directory@handoff_check@FLOW_BUILD=$(B)
 
 # The base revision is built first. The ECO is then made on its final database and both
@@ -255,6 +256,13 @@ endef
 # The hand-off views read the final database, so they wait for it under make -j.
 base_signoff: final .WAIT handoff_views
 	$(call signoff_with_checks,$(B),$(OWN_CHECKS),signoff run signoff/chdec.toml --record -j $(SIGNOFF_JOBS) -D flow_build=$(FLOW_BUILD))
+
+# ANTENNAS IN THE LAYOUT
+# check_antennas and the command read an SRAM pin's own metal and gate from its LEF only, so
+# the streamed layout, SRAM layouts included, is checked layer by layer as well.
+export ANTENNA_THREADS := 2
+antenna_gds: $(B)/final.gds
+	tools/check_antenna_gds $(B)/final.gds $(B)/antenna
 
 flow-settings:
 	@$(foreach v,DIE_WIDTH DIE_HEIGHT KEEPOUT_FRACTION KEEPOUT_CENTER_X KEEPOUT_CENTER_Y KEEPOUT_LAYERS \

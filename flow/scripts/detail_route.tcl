@@ -2,6 +2,7 @@ set ::two_corners 1
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(FLOW_SCRIPTS)/extract.tcl
+source $::env(FLOW_SCRIPTS)/diodes.tcl
 open_stage $build/9_global_route.odb
 
 set block [ord::get_db_block]

@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(FLOW_SCRIPTS)/extract.tcl
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
+source $::env(FLOW_SCRIPTS)/diodes.tcl
 set eco $::env(ECO_BUILD)
 open_stage $eco/5_eco_pins.odb
 
@@ -36,6 +37,7 @@ foreach corner {slow fast} {
 report_tns -digits 3
 report_tns -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts [join [sram_diode_report $block] \n]
 puts "ECO endpoints"
 foreach name $endpoints {
   set pin [get_pins $name/D]

@@ -2,6 +2,7 @@ set ::two_corners 1
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
+source $::env(FLOW_SCRIPTS)/diodes.tcl
 set eco $::env(ECO_BUILD)
 read_db $eco/4_eco_route.odb
 
@@ -118,8 +119,12 @@ foreach pin $loads {
   incr index
 }
 
+# SRAM PIN DIODES
+set pin_diodes [sram_diodes $block eco_pin_diode]
+lappend lines "  $pin_diodes SRAM pin diodes"
+
 # PLACEMENT
-# Only the new buffers are legalized.
+# Only the new buffers and diodes are legalized.
 set statuses {}
 foreach inst $old_cells {
   lappend statuses $inst [$inst getPlacementStatus]

@@ -2,6 +2,7 @@ set ::two_corners 1
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
+source $::env(FLOW_SCRIPTS)/diodes.tcl
 set eco $::env(ECO_BUILD)
 open_stage $eco/2_eco_place.odb
 
@@ -212,6 +213,10 @@ foreach pin $hold_pins {
 estimate_parasitics -placement
 set after [slack_summary]
 
+# SRAM PIN DIODES
+# A net that the repair split at an SRAM pin gets its diode again.
+set pin_diodes [sram_diodes $block eco_repair_diode]
+
 # REPAIR CELLS
 # Buffers from the repair take the ECO's prefix. The ECO's cells are legalized again, the
 # repair having resized some, with the base locked.
@@ -250,7 +255,7 @@ puts $channel "Timing on placement estimates, slow_1p08V_125C and fast_1p32V_m40
 puts $channel "eco_repair: [llength $changed] nets changed against the base"
 puts $channel "eco_repair: before $before"
 puts $channel "eco_repair: after $after"
-puts $channel "eco_repair: [llength $repair_cells] repair cells, $delays of them hold delay cells"
+puts $channel "eco_repair: [llength $repair_cells] repair cells, $delays of them hold delay cells, $pin_diodes SRAM pin diodes"
 puts $channel "Straightened paths (endpoint, its setup slack before, new cells moved onto the path's line)"
 if {[llength $straightened]} {
   puts $channel [join $straightened \n]

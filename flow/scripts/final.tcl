@@ -2,6 +2,7 @@ set ::two_corners 1
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(FLOW_SCRIPTS)/extract.tcl
+source $::env(FLOW_SCRIPTS)/diodes.tcl
 read_db $build/12_timing_eco.odb
 
 set block [ord::get_db_block]
@@ -30,6 +31,7 @@ foreach corner {slow fast} {
 report_tns -digits 3
 report_tns -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts [join [sram_diode_report $block] \n]
 report_checks -path_delay max -group_path_count 5 -digits 3
 report_checks -path_delay min -group_path_count 5 -digits 3
 set text [sta::redirect_string_end]

@@ -1,9 +1,17 @@
 set ::two_corners 1
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/open.tcl
+source $::env(FLOW_SCRIPTS)/diodes.tcl
 open_stage $build/8_clock_tree.odb
 
 set block [ord::get_db_block]
+
+# SRAM PIN DIODES
+# The diodes go in ahead of the repairs, which then see their load and fanout.
+set diodes [sram_diodes $block sram_diode]
+connect_supplies
+detailed_placement
+puts "global_route: $diodes SRAM pin diodes"
 
 # ROUTING RESOURCES
 # Signals use Metal2 to Metal5, with Metal1 for pin access.
@@ -44,9 +52,13 @@ connect_supplies
 # LAST SETUP REPAIR
 # Hold buffers, legalization and the diodes took 0.07 to 0.14 ns back after the setup
 # repair (run 09's placement), so setup is repaired once more on the final global routes.
+# A net that the repairs split gets its SRAM pin diode again.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT)
 global_route -start_incremental
+set diodes [sram_diodes $block sram_diode]
+puts "global_route: $diodes SRAM pin diodes after the repairs"
+connect_supplies
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_setup.rpt
 connect_supplies
@@ -72,6 +84,7 @@ foreach corner {slow fast} {
 }
 report_tns -digits 3
 report_tns -min -digits 3
+puts [join [sram_diode_report $block] \n]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -digits 3
 set text [sta::redirect_string_end]

@@ -182,6 +182,7 @@ repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN)
 # SRAM data input ended at 0.602 ns of slew against its own limit of 0.595 ns. The nets that
 # they made are held to the same margins once more.
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_SLEW_MARGIN)
+set diodes [sram_diodes $block route_repair_diode]
 connect_supplies
 detailed_placement
 set repaired [slack_summary]
@@ -191,7 +192,7 @@ set repaired [slack_summary]
 set changed [changed_nets $block $before]
 set repair_changes [llength $changed]
 set removed [destroy_wires $changed]
-puts "route_repair: $repeaters clock repeaters, $repair_changes nets changed, $removed wires taken out"
+puts "route_repair: $repeaters clock repeaters, $diodes SRAM pin diodes, $repair_changes nets changed, $removed wires taken out"
 global_route -end_incremental
 route_again $build
 
@@ -225,7 +226,8 @@ save_stage $build/11_route_repair.odb
 
 set channel [open $build/reports/route_repair.txt w]
 puts $channel "route_repair: before $extracted_before"
-puts $channel "route_repair: $repeaters clock repeaters, $repair_changes nets changed, $removed wires taken out"
+puts $channel "route_repair: $repeaters clock repeaters, $diodes SRAM pin diodes, $repair_changes nets changed, $removed wires taken out"
+puts $channel [join [sram_diode_report $block] \n]
 puts $channel "route_repair: after the repair, changed nets on placement estimates, $repaired"
 puts $channel "router violations: $markers"
 puts $channel $antennas

@@ -2,6 +2,7 @@ set ::two_corners 1
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
+source $::env(FLOW_SCRIPTS)/diodes.tcl
 set_thread_count $::env(TIMING_ECO_THREADS)
 set round $::env(TIMING_ECO_ROUND)
 set source [expr {$round == 1 ? "11_route_repair" : "12_timing_eco_[expr {$round - 1}]"}]
@@ -224,6 +225,10 @@ foreach endpoint [hold_endpoints $::env(TIMING_ECO_HOLD_MARGIN)] {
   lappend lines "  delay cell timing_eco_${round}_hold_$delays ($cell) at $name"
   incr delays
 }
+
+# SRAM PIN DIODES
+set pin_diodes [sram_diodes $block timing_eco_${round}_diode]
+lappend lines "  $pin_diodes SRAM pin diodes"
 
 # PLACEMENT
 # Only the new and resized cells are legalized, into the room that the fill left.
