@@ -370,6 +370,13 @@ The survivor SRAMs are written during add-compare-select and read during traceba
 Read data is registered right at the macro.
 BIST pins are tied off, byte masks are all ones, and A_DLY and B_DLY are tied high in the wrappers.
 
+Every SRAM input, tied pins and clock pins included, and every gate that an SRAM output drives has an antenna diode (``sg13g2_antennanp``) beside it.
+An SRAM's own wire takes up to 41% of the antenna ratio on its input, and ``check_antennas`` and the sign-off read that wire and the gate only from the LEF, so a route that passes both can still break the ratio in the GDS.
+The diodes go in at the start of the global route stage, ahead of the repairs, which then see their load and fanout.
+Each later stage that splits such a net gives the new net its diode, and each stage's report gives the farthest diode from its pin.
+A diode for an SRAM pin stands in the rows past the 20 um halo, among the write registers and hold buffers at the pin edge, so one within 50 um of its pin counts as beside it.
+``tools/check_antenna_gds`` checks the streamed layout, SRAM layouts included, layer by layer: a diode or driver counts only from the layer at which its wire joins the gate.
+
 Clocks, resets and modes
 ------------------------
 

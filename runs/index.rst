@@ -278,3 +278,14 @@ Flow runs
      - 0 router markers, 0 in the KLayout deck
      - 90,067 placed / 49.9% (sign-off)
      - ``21_power_revision_signed_off.rst``
+
+   * - 22
+     - 37b4aaf (empty build folder; SRAM pin diodes)
+     - GDS, hand-off views and sign-off of both revisions; SIGNOFF PASS for both from ``make signoff``, with 3,182 SRAM pin diodes in the base; ``tools/check_antenna_gds`` passes on both GDS (4 gates at 200.0 and 200.2) and fails on a rebuild of release 1.3's commit (8 SRAM gates over 220); power 48.92 and 48.93 mW, IR drop 0.134%; the ECO adds 143 cells
+     - +0.154
+     - 0
+     - +0.064 fast
+     - 0
+     - 0 router markers, 0 in the KLayout deck
+     - 93,197 placed / 50.3% (sign-off)
+     - ``22_sram_pin_diodes.rst``
