@@ -370,10 +370,11 @@ The survivor SRAMs are written during add-compare-select and read during traceba
 Read data is registered right at the macro.
 BIST pins are tied off, byte masks are all ones, and A_DLY and B_DLY are tied high in the wrappers.
 
-Every SRAM input, tied pins and clock pins included, and every gate that an SRAM output drives has an antenna diode (``sg13g2_antennanp``) beside it.
-An SRAM's own wire takes up to 41% of the antenna ratio on its input, and ``check_antennas`` and the sign-off read that wire and the gate only from the LEF, so a route that passes both can still break the ratio in the GDS.
+Every SRAM input, tied pins and clock pins included, and every gate that an SRAM output drives gets an antenna diode (``sg13g2_antennanp``) as near to it as the rows allow.
+By the LEFs, an SRAM's own wire takes up to 42% of the antenna limit on an input (84.8 against 200 at ``A_ADDR[3]`` of the two-port macro, 72.0 on the single-port one).
+``check_antennas`` and the sign-off know the SRAM side of a pin only from the LEF, and they passed layouts whose GDS, read with the SRAM layouts in it, breaks the ratio at SRAM inputs.
 The diodes go in at the start of the global route stage, ahead of the repairs, which then see their load and fanout.
-Each later stage that splits such a net gives the new net its diode, and each stage's report gives the farthest diode from its pin.
+Each later stage that splits such a net gives the new net its diode. The reports of the global route, the route repair and the final stage of each revision give the farthest diode from its pin and the pins without one within reach.
 A diode for an SRAM pin stands in the rows past the 20 um halo, among the write registers and hold buffers at the pin edge, so one within 50 um of its pin counts as beside it.
 ``tools/check_antenna_gds`` checks the streamed layout, SRAM layouts included, layer by layer: a diode or driver counts only from the layer at which its wire joins the gate.
 

@@ -5,8 +5,8 @@ The layouts of release 1.3 break the antenna ratio at SRAM inputs once the SRAMs
 ``check_antennas`` and the sign-off's antenna check read the SRAM side of a pin only from the LEF, and the kit's ``antenna.drc`` exempts a net with a diode or driver anywhere on it, so all three passed.
 This run adds a diode beside every SRAM input and every gate that an SRAM output drives (37b4aaf), and checks each revision's GDS layer by layer with ``tools/check_antenna_gds``.
 
-The run is one ``make signoff`` in /work/main at 37b4aaf, with the build folder empty at the start.
-The stages up to the clock tree ran first, alone; their inputs are the same as release 1.3's.
+The run started with an empty build folder. ``make clock_tree`` ran first; those stages' inputs are the same as release 1.3's.
+``make global_route`` then ran twice, first with a reach of 35 um for a diode beside its pin and then with 50 um, the setting of 37b4aaf, and ``make signoff`` went on from that global route with the inputs of 37b4aaf.
 A second build of release 1.3's commit (8e7e671) started from a copy of those databases and went to ``final.gds`` beside it, so that the new check could be run on the old layout.
 
 Antennas in the GDS
@@ -103,6 +103,7 @@ Sign-off
 .. code-block:: text
 
     SIGNOFF PASS chdec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record      (make signoff, --record)
+    SIGNOFF PASS chdec: 30 passed; not applicable: frozen, rebuilt, levels, faults              (--release)
     figures: ... wire_length_um=4.4687e+06 power_mw=48.919 period_ns=7.518 setup_slack_ns=0.15368 hold_slack_ns=0.063939
 
 The base's worst setup path at slow is the one of run 21 (``u_lvu1.u_traceback.predecessor[0]`` to ``offer_penalty_q[5]``), now at +0.154 ns, and hold is worst in ``shift`` at fast. The largest SRAM output load is 54.05 fF at ``u_inbuf.u_macro/B_DOUT[21]`` (at most 64), and the largest SRAM input slew 0.5126 ns at ``u_lvu0.u_survivor.u_bank2.u_macro/A_ADDR[7]`` (at most 0.5952), one of the six pins whose nearest diode is beyond 50 um.
@@ -112,11 +113,15 @@ The ECO revision gives SIGNOFF PASS from ``make signoff``, with every own check 
 
 .. code-block:: text
 
-    SIGNOFF PASS chdec_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS chdec_eco: 30 passed; not applicable: rebuilt, levels, faults, record         (make signoff, --record)
+    SIGNOFF PASS chdec_eco: 31 passed; not applicable: rebuilt, levels, faults                  (--release)
     figures: ... wire_length_um=4.5004e+06 power_mw=48.934 period_ns=7.518 setup_slack_ns=0.15743 hold_slack_ns=0.063869 ... eco_cells=143
 
 Its ECO repair added 6 SRAM pin diodes among its 143 cells, and its pin stage found no SRAM pin over its bounds and kept the route.
 Its worst setup path at slow is ``u_lvu1.u_traceback.state_q[0]`` to ``bits_q[0]``, and ``check_clocks`` gives a mean ``clk`` latency of 2.123 ns with a spread of 0.941 ns at slow and 0.378 ns at fast.
 ``make signoff`` ended with status 1 because of the base's first ``antenna_gds`` run, and ``tools/check_record`` passed on ``runs/signoff.csv`` with the figures of both revisions.
+After both ``--record`` runs had ended, the release runs of both revisions (``signoff run --release``, each with its own output folder) gave SIGNOFF PASS on the same databases, with the same figures. This is release 1.4.
 
-Not done in this run: the Metal5 wiring over the keep-out was not counted by the flow, and the standing items at 200.0 and 200.2 were not traced to their wires.
+Counted by a script outside the project, the base's final database has 43.2 mm of Metal5 inside the keep-out on 85 nets (10 of them clock nets), and the ECO's 46.7 mm on 92 nets.
+Not done in this run: the standing items at 200.0 and 200.2 were not traced to their wires.
+In the ECO's placement six of its eight threshold registers went on ``clknet_0_u_regs.bank_clk``, the bank gate's net above its two leaves, once the two leaves were full; the late change asks for new flip-flops on existing clock leaves. This was not changed.

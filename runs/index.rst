@@ -40,6 +40,11 @@ The release commit differs from the built commit only in the README, ``doc/`` an
      - ccfc20f, run 21 (the base's stages read the same inputs at 3b7ce7f, where the run started)
      - SIGNOFF PASS, ``make signoff`` and release run
      - SIGNOFF PASS, ``make eco_signoff`` and release run
+   * - 1.4
+     - named in the next commit
+     - 37b4aaf, run 22
+     - SIGNOFF PASS, ``make signoff`` and release run
+     - SIGNOFF PASS, ``make signoff`` and release run
 
 Flow runs
 ---------
@@ -281,7 +286,7 @@ Flow runs
 
    * - 22
      - 37b4aaf (empty build folder; SRAM pin diodes)
-     - GDS, hand-off views and sign-off of both revisions; SIGNOFF PASS for both from ``make signoff``, with 3,182 SRAM pin diodes in the base; ``tools/check_antenna_gds`` passes on both GDS (4 gates at 200.0 and 200.2) and fails on a rebuild of release 1.3's commit (8 SRAM gates over 220); power 48.92 and 48.93 mW, IR drop 0.134%; the ECO adds 143 cells
+     - GDS, hand-off views and sign-off of both revisions; SIGNOFF PASS for both from ``make signoff`` and their release runs, release 1.4, with 3,182 SRAM pin diodes in the base; ``tools/check_antenna_gds`` passes on both GDS (4 gates at 200.0 and 200.2) and fails on a rebuild of release 1.3's commit (8 SRAM gates over 220); power 48.92 and 48.93 mW, IR drop 0.134%; the ECO adds 143 cells
      - +0.154
      - 0
      - +0.064 fast
