@@ -41,7 +41,7 @@ The release commit differs from the built commit only in the README, ``doc/`` an
      - SIGNOFF PASS, ``make signoff`` and release run
      - SIGNOFF PASS, ``make eco_signoff`` and release run
    * - 1.4
-     - named in the next commit
+     - 97a0cd2
      - 37b4aaf, run 22
      - SIGNOFF PASS, ``make signoff`` and release run
      - SIGNOFF PASS, ``make signoff`` and release run

@@ -6,7 +6,7 @@ It is one flat level, `chdec`, on IHP SG13G2 at 133 MHz, with nine SRAMs, and is
 
 <img src="runs/img/run22_final.png" alt="Routed layout, run 22" width="360">
 
-**Status: run 22 (`runs/22_sram_pin_diodes.rst`) gives SIGNOFF PASS for `chdec` and `chdec_eco` from `make signoff` at commit 37b4aaf, with an antenna diode at every SRAM input and every gate that an SRAM output drives. The project's own checks pass on both revisions, the new layout antenna check (`tools/check_antenna_gds`) among them; on the base it passed on its second run, after a path fault in the tool (3ddd5fe). Both revisions also give SIGNOFF PASS from their release runs on the same databases. This is release 1.4. The layouts of release 1.3 break the antenna ratio in the GDS at four SRAM input nets (up to 258.0 against 200, counted with the SRAMs' own layouts), which neither the flow's check nor the sign-off sees, so the layouts of release 1.3 must not be used for tape-out.**
+**Status: run 22 (`runs/22_sram_pin_diodes.rst`) gives SIGNOFF PASS for `chdec` and `chdec_eco` from `make signoff` at commit 37b4aaf, with an antenna diode at every SRAM input and every gate that an SRAM output drives. The project's own checks pass on both revisions, the new layout antenna check (`tools/check_antenna_gds`) among them; on the base it passed on its second run, after a path fault in the tool (3ddd5fe). Both revisions also give SIGNOFF PASS from their release runs on the same databases. This is release 1.4, commit 97a0cd2. The layouts of release 1.3 break the antenna ratio in the GDS at four SRAM input nets (up to 258.0 against 200, counted with the SRAMs' own layouts), which neither the flow's check nor the sign-off sees, so the layouts of release 1.3 must not be used for tape-out.**
 
 | Release | Commit | Built commit, run | Base `chdec` | ECO `chdec_eco` |
 |---|---|---|---|---|
@@ -14,7 +14,7 @@ It is one flat level, `chdec`, on IHP SG13G2 at 133 MHz, with nine SRAMs, and is
 | 1.1 | a3e89ca | af11189, run 14 | SIGNOFF PASS (both) | SIGNOFF PASS (both) |
 | 1.2 | fc844f5 | 9087126, run 18 | SIGNOFF PASS (both) | SIGNOFF PASS (both) |
 | 1.3 | f13c03c | ccfc20f (base stages from 3b7ce7f, same inputs), run 21 | SIGNOFF PASS (both); antenna ratio over 220 at 8 SRAM gates in the GDS | SIGNOFF PASS (both); the same antenna faults |
-| 1.4 | named in the next commit | 37b4aaf, run 22 | SIGNOFF PASS (both) | SIGNOFF PASS (both) |
+| 1.4 | 97a0cd2 | 37b4aaf, run 22 | SIGNOFF PASS (both) | SIGNOFF PASS (both) |
 
 The repository carries no tags: a release is named by its commit, here and in `runs/index.rst`. Run 22 started from an empty build folder and ran `make clock_tree`, `make global_route` and then `make signoff`, all stages with the inputs of 37b4aaf. The commits after 37b4aaf change only `tools/check_antenna_gds`, this README, `doc/`, `runs/` and `signoff/pending`, none of which is an input of the flow. `runs/signoff.csv` holds run 22's figures of both revisions.
 
