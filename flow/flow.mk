@@ -259,9 +259,11 @@ base_signoff: final .WAIT handoff_views
 
 # ANTENNAS IN THE LAYOUT
 # check_antennas and the command read an SRAM pin's own metal and gate from its LEF only, so
-# the streamed layout, SRAM layouts included, is checked layer by layer as well.
+# the streamed layout, SRAM layouts included, is checked layer by layer as well. The check
+# reads the revision's GDS as it stands and never builds it, so that FLOW_BUILD may name the
+# ECO's folder.
 export ANTENNA_THREADS := 2
-antenna_gds: $(B)/final.gds
+antenna_gds:
 	tools/check_antenna_gds $(B)/final.gds $(B)/antenna
 
 flow-settings:

@@ -82,7 +82,7 @@ The project needs the machine's `signoff` command (the sign-off; only its verdic
 - Flow: `make synth`, `floorplan`, `scan`, `grid`, `global_place`, `detail_place`, `place_report`, `scan_chains`, `clock_tree`, `global_route`, `detail_route`, `route_repair`, `timing_eco`, `final` (GDS) and `congestion_map`; databases and reports go to `build/chdec/`. The detailed route and the route repair run in one session, so either target builds both databases. The global route stage puts an antenna diode at every SRAM input and every gate that an SRAM output drives, and each later stage at the nets that it splits there. The timing ECO stage mends the last hold misses, SRAM input slews and SRAM output loads on a fresh extraction of the repaired route.
 - ECO revision: `make eco` makes it on the base's final database in `build/chdec_eco/` (patched synthesis, cone copy, placement, repair, incremental route, SRAM pins read again on its extraction, GDS); `make eco_room` reports the room around the registers that it changes.
 - Hand-off: `make handoff` writes GDS, LEF, both netlists, SPEF and Liberty at slow, typical and fast, and the SDC of each mode for both revisions; `make final eco` must have run first. `make handoff_check` (with `FLOW_BUILD` set to the ECO's build folder for that revision) reads them back as chip integration will: `tools/check_abstract` on the abstract, each mode's SDC on the netlist and parasitics and against the exceptions and case analysis of the signed-off constraints, and a chip-level netlist built from the abstract, the timing model and the port budgets, timed at slow and fast against the block's flat timing port by port (`doc/plan.rst`, Hand-off views).
-- `make signoff` builds the base to GDS, makes the ECO on it, and then signs off both revisions side by side: `signoff run signoff/chdec.toml --record` and `signoff run signoff/chdec_eco.toml --record` (which write `runs/signoff.csv`), each with the hand-off views and the project's own checks in `build/chdec/own/` and `build/chdec_eco/own/`: `tools/xcheck` (no control output unknown after reset), `tools/check_floorplan` (outline, utilization, keep-out, pins, macros, band density), `tools/check_clocks` (the clock budget of `doc/plan.rst`), `tools/check_scan` and `tools/scan_shift` (every chain shifted in simulation on the final netlist), `tools/check_antenna_gds` (the antenna ratio in the GDS, layer by layer, with the SRAM layouts; also `make antenna_gds`) and `make handoff_check`. At the end `tools/check_record` confirms that `runs/signoff.csv` holds each figure of both revisions once. Logs: `build/chdec/logs/base_signoff.log` and `eco_signoff.log`.
+- `make signoff` builds the base to GDS, makes the ECO on it, and then signs off both revisions side by side: `signoff run signoff/chdec.toml --record` and `signoff run signoff/chdec_eco.toml --record` (which write `runs/signoff.csv`), each with the hand-off views and the project's own checks in `build/chdec/own/` and `build/chdec_eco/own/`: `tools/xcheck` (no control output unknown after reset), `tools/check_floorplan` (outline, utilization, keep-out, pins, macros, band density), `tools/check_clocks` (the clock budget of `doc/plan.rst`), `tools/check_scan` and `tools/scan_shift` (every chain shifted in simulation on the final netlist), `tools/check_antenna_gds` (the antenna ratio in the GDS, layer by layer, with the SRAM layouts; also `make antenna_gds`, with `FLOW_BUILD` set to the ECO's build folder for that revision) and `make handoff_check`. At the end `tools/check_record` confirms that `runs/signoff.csv` holds each figure of both revisions once. Logs: `build/chdec/logs/base_signoff.log` and `eco_signoff.log`.
 - Vectors: `cd model && python3 gen_vectors.py`.
 - Power: `tools/power_split DATABASE INSTANCES_TSV` splits the sign-off's per-instance power (`power/instances.tsv` of a sign-off run) by clock tree level, clock gate, module and cell class; `tools/activity [FOLDER]` counts, on the RTL's workload run, how often each register group takes a new value and each clock gate opens.
 
