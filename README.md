@@ -16,7 +16,7 @@ It is one flat level, `chdec`, on IHP SG13G2 at 133 MHz, with nine SRAMs, and is
 | 1.3 | f13c03c | ccfc20f (base stages from 3b7ce7f, same inputs), run 21 | SIGNOFF PASS (both); antenna ratio over 220 at 8 SRAM gates in the GDS | SIGNOFF PASS (both); the same antenna faults |
 | 1.4 | 97a0cd2 | 37b4aaf, run 22 | SIGNOFF PASS (both) | SIGNOFF PASS (both) |
 
-The repository carries no tags: a release is named by its commit, here and in `runs/index.rst`. Run 22 started from an empty build folder and ran `make clock_tree`, `make global_route` and then `make signoff`, all stages with the inputs of 37b4aaf. The commits after 37b4aaf change only `tools/check_antenna_gds`, this README, `doc/`, `runs/` and `signoff/pending`, none of which is an input of the flow. `runs/signoff.csv` holds run 22's figures of both revisions.
+The repository carries no tags: a release is named by its commit, here and in `runs/index.rst`. Run 22 started from an empty build folder and ran `make clock_tree`, `make global_route` and then `make signoff`, all stages with the inputs of 37b4aaf. The commits after 37b4aaf change only `tools/check_antenna_gds`, the `antenna_gds` target in `flow/flow.mk`, this README, `doc/`, `runs/` and `signoff/pending`, none of which is an input of a flow stage. Release 1.4's commit comes before the change to the `antenna_gds` target (2f2559b). `runs/signoff.csv` holds run 22's figures of both revisions.
 
 The power revision gates 23 more register groups (2,571 bits) that take a new value on few cycles, each behind a clock gate of its own, and moves each array's step gate onto the unit clock (cddd5f3, `doc/restructuring.rst`). The workload trace still matches beat for beat and every bench figure is unchanged. Against release 1.2 the flow also splits clock nets of more than eight sinks (d4a210f), buffers SRAM read data whose extracted load passes 54 fF (3b7ce7f), writes the hand-off constraints without the flow's own false path from `scan_en` and `test_mode` and checks their exceptions against the signed-off constraints (54942c3), reads the SRAM pins again after the ECO's route (ccfc20f), and puts the SRAM pin diodes in (37b4aaf). The locked limits name the power workload `test=workload`.
 
