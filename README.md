@@ -64,7 +64,7 @@ Open:
 - four gates of two standard cells (`_103805_`, `_098317_`) stand at cumulative ratios of 200.0 and 200.2 in the layout check of both revisions, above the LEF's 200 and within the 220 that stands with this deck; they pass `check_antennas` and were not traced to their wires;
 - six SRAM inputs of `u_lvu0` banks 1 and 2 have their nearest diode 50 to 60 um away, beyond the 50 um that the flow counts as beside the pin, because the rows in front of those pin edges are full. Each stage after the global route adds another diode for them, which lands as far, and a diode left on the driver side of a net that a later buffer split serves no pin. The layout check passes on these pins;
 - setup at slow is +0.128 ns in run 19, +0.066 ns in runs 20 and 21 and +0.154 ns in run 22 on the same traceback path of `u_lvu1` (`predecessor[0]` to `offer_penalty_q[5]`), with the same placement before the clock tree; where the slack went between the routes of runs 19 and 20, and came back in run 22, was not traced;
-- the signal wire of the power revision is 1.3% above release 1.2's (4.455 against 4.397 m in run 21, 4.469 m in run 22 with the diodes), beyond the 1% run-to-run allowance, and the Metal5 wiring over the keep-out rose from 24.9 mm on 49 nets (run 18) to 44.2 mm on 87 nets (runs 19 to 21); neither traced;
+- the signal wire of the power revision is 1.3% above release 1.2's (4.455 against 4.397 m in run 21, 4.469 m in run 22 with the diodes), beyond the 1% run-to-run allowance, and the Metal5 wiring over the keep-out rose from 24.9 mm on 49 nets (run 18) to 44.2 mm on 87 nets (runs 19 to 21) and 43.2 mm on 85 nets in run 22 (counted by a script outside the project); neither traced;
 - the ECO's detailed router moves base wires that the ECO did not release. The ECO pin stage reads the SRAM pins again afterwards, but no other base net is compared with the base after the ECO's route beyond the sign-off's own checks;
 - the comment in `flow/scripts/diodes.tcl` puts an SRAM's own wire at up to 41% of the antenna ratio; by the LEFs it is up to 42% (84.8 against 200 at `A_ADDR[3]` of the two-port macro, `doc/plan.rst`). The file is an input of the signed-off stages, so it is left as built;
 - six of the ECO's eight threshold registers (`accept_threshold[0]` and `[3]` to `[7]`) go on `clknet_0_u_regs.bank_clk`, the bank gate's net above its two leaf buffers, because the two leaves are full once the other two are placed (run 22's ECO placement report). The late change asks for new flip-flops on existing clock leaves, and the plan counts eight slots on the bank clock. Not changed; release 1.3's ECO was not checked for it;
